@@ -50,7 +50,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn place scan cts global_route route finish views signoff ci ci-flow check-floorplan early picture clean
+.PHONY: all synth floorplan pdn place scan cts global_route route eco finish views signoff ci ci-flow check-floorplan early picture clean
 
 all: place
 
@@ -97,20 +97,32 @@ STREAM       := python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(
 	  -rd in_files="$(KLAYOUT_GDS)" -rd seal_file= -rd out_file=$(BUILD_DIR)/final.gds \
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
 
-finish: route
-	$(call run_stage,finish,$(BUILD_DIR)/route.odb $(SDC_FILES) flow/common.tcl flow/corners.tcl flow/finish.tcl,THREADS=$(THREADS),$(OPENROAD) flow/finish.tcl && $(STREAM),$(BUILD_DIR)/final.gds)
+# timing ECO on parasitics extracted from the routed database, then fill
+eco: route
+	$(call run_stage,eco,$(BUILD_DIR)/route.odb $(SDC_FILES) flow/common.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl,THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS),EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl,$(BUILD_DIR)/eco.odb)
+
+finish: eco
+	$(call run_stage,finish,$(BUILD_DIR)/eco.odb $(SDC_FILES) flow/common.tcl flow/corners.tcl flow/finish.tcl,THREADS=$(THREADS),$(OPENROAD) flow/finish.tcl && $(STREAM),$(BUILD_DIR)/final.gds)
 
 # hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
 views: finish
 	$(call run_stage,views,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(SDC_FILES) flow/common.tcl flow/views.tcl,THREADS=$(THREADS),CORNER=SS $(OPENROAD) flow/views.tcl && CORNER=FF $(OPENROAD) flow/views.tcl && cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/,$(BUILD_DIR)/views/mcv_ff.lib)
 
-# the whole sign-off run, then the project's own checks
-OWN_CHECKS   ?= $(filter-out scripts/check_floorplan.py,$(sort $(wildcard scripts/*.py)))
+# The whole sign-off run, then the project's own checks of what the command
+# does not measure. Every step runs; the target fails if any of them failed.
+SIGNOFF_OUT  ?= build/signoff/full
 
-signoff: finish
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full
-	openroad -python -exit scripts/check_floorplan.py $(BUILD_DIR)/scan.odb
-	@for script in $(OWN_CHECKS); do echo "$$script"; python3 $$script || exit 1; done
+signoff: views
+	@failed=""; \
+	tail -n +2 signoff/$(DESIGN).power.toml | cmp -s - $(BUILD_DIR)/reports/power_sources.toml || failed="$$failed power_sources"; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	openroad -python -exit scripts/check_floorplan.py $(BUILD_DIR)/scan.odb || failed="$$failed floorplan"; \
+	scripts/reset_4state.sh $(BUILD_DIR)/final.v || failed="$$failed reset_4state"; \
+	scripts/scan_shift.sh $(BUILD_DIR)/final.v || failed="$$failed scan_shift"; \
+	python3 scripts/power_ratios.py || failed="$$failed power_ratios"; \
+	python3 scripts/design_figures.py || failed="$$failed design_figures"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py $(if $(filter 1,$(SCAN_STITCHED)),,--before-scan) $(BUILD_DIR)/place.odb

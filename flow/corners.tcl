@@ -68,6 +68,17 @@ proc port_registers {} {
   return [dict keys $registers]
 }
 
+# slew at the clock pin of every register, worst first, in ps
+proc register_clock_slews {} {
+  set slews {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend slews [list [get_property $pin slew_max_rise] [get_full_name $pin] $pin]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $slews]
+}
+
 proc count_cells {pattern} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -113,6 +124,11 @@ proc report_figures {stage} {
       }
     }
   }
+
+  set slews [register_clock_slews]
+  lassign [lindex $slews 0] slew pin
+  puts $file [format "register clock pin slew worst %.1f ps (%s), %d pins over 50 ps" $slew $pin \
+    [llength [lmap entry $slews {expr {[lindex $entry 0] > 50.0 ? 1 : [continue]}}]]]
 
   set cells [llength [[ord::get_db_block] getInsts]]
   set slvt [count_cells *_ASAP7_75t_SL]

@@ -28,9 +28,13 @@ foreach iterm $macro_clocks {
   $iterm disconnect
 }
 
+# Buffers at most 40 um apart, because longer tree wires gave clock pins up
+# to 85 ps of slew at TT (limit 60) and put single gated branches 60 ps late
+# at SS in r05.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L} \
+  -distance_between_buffers 40 \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -repair_clock_nets
@@ -97,12 +101,42 @@ while {[mean_arrival cfg_clk] < [mean_arrival core_clk] - 6.0 && $added < 24} {
   set root [lindex [lmap iterm [$cfg_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
   set pin [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [centre [$root getInst]] \
-    -buffer_name cfg_clk_delay -net_name cfg_clk_delay
+    -buffer_name cfg_clk_delay -net_name cfg_clk_delay_net
   estimate_parasitics -placement
   incr added
 }
 puts [format "cts: %d buffers ahead of the cfg_clk tree, insertion %.1f ps against %.1f ps on core_clk" \
   $added [mean_arrival cfg_clk] [mean_arrival core_clk]]
+
+# The SRAM clock pins hang on leaves of the ungated tree, which arrive ahead
+# of the gated registers that launch their address and write data. In the
+# routed run r05 the earliest SRAM clocks (range_b, descriptor bank 1) came
+# 70 to 90 ps ahead of the others and missed setup on their inputs by up to
+# 39 ps, while every SRAM's read paths kept over 200 ps of setup slack. So an
+# SRAM clock pin that arrives more than 30 ps ahead of the core_clk register
+# mean gets delay buffers of its own at the pin, one at a time while it is
+# more than 15 ps early, at most four.
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+set macro_target [expr {[mean_arrival core_clk] - 30.0}]
+set macro_delays 0
+foreach cell [get_cells -filter "ref_name =~ fake*"] {
+  foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+    set location [centre [sta::sta_to_db_pin $pin]]
+    set before [pin_arrival $pin]
+    set count 0
+    while {[pin_arrival $pin] < $macro_target - 15.0 && $count < 4} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+        -buffer_name macro_clk_delay -net_name macro_clk_delay_net
+      estimate_parasitics -placement
+      incr count
+      incr macro_delays
+    }
+    puts [format "cts: %s %d delay buffers, arrival %.1f ps -> %.1f ps, target %.1f ps" \
+      [get_full_name $pin] $count $before [pin_arrival $pin] $macro_target]
+  }
+}
 
 # port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build/route.odb
+read_db $build/eco.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc constraints/mcv_func.sdc

@@ -17,11 +17,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 
-# repair on global-route wires, each move rerouted at once
+# Repair on global-route wires, each move rerouted at once. Detailed routing
+# and extraction cost the worst setup path 34 ps and hold 11 ps in r05, so
+# repair aims 25 ps above zero for setup and 20 ps for hold.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 25 -repair_tns 100
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt

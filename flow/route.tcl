@@ -29,10 +29,5 @@ set figures [open $reports/route_figures.txt w]
 puts $figures "router violations $markers"
 close $figures
 
-# Fill every row around the taps, with no decap whose metal could meet a
-# wire. Rows beside SLVT cells need fill of their own implant.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-
+# fill comes after the timing ECO
 write_db $build/route.odb

@@ -225,7 +225,7 @@ foreach members $chains {
       set latch [new_cell DLLx1_ASAP7_75t_L scan_lockup_$chain $x $y]
       connect $latch CLK $cfg_net
       connect $latch D $link
-      set link [odb::dbNet_create $block scan_lockup_$chain]
+      set link [odb::dbNet_create $block scan_lockup_${chain}_q]
       connect $latch Q $link
       puts $report "$chain - [$latch getName] cfg_clk DLLx1_ASAP7_75t_L"
       continue

@@ -1,12 +1,16 @@
-include = "signoff/mcv.limits.toml"
+include = ["signoff/mcv.limits.toml", "signoff/mcv.power.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# the flow's build folder; a copied result can be judged with -D build=FOLDER
+[vars]
+build = "build/mcv"
+
 [files]
-synth = "build/mcv/synth.v"
-odb = "build/mcv/final.odb"
-gds = "build/mcv/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -107,3 +111,13 @@ reason = "scan chains are swapped in and stitched after placement, and test_mode
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch of scan chain 0, which passes from the cfg_clk registers to core_clk registers; it holds the last cfg_clk stage while cfg_clk is high"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]", "egr_user[46]", "egr_user[47]"]
+reason = "the responses are OKAY (0) or SLVERR (2) only, so bit 0 is always 0; egr_user[47:46] are reserved verdict bits, always 0 (specification, Verdict table)"
+
+[[allow]]
+what = "unread_input"
+names = ["ing_user[40]", "ing_user[41]", "ing_user[42]", "ing_user[43]", "ing_user[44]", "ing_user[45]", "ing_user[46]", "ing_user[47]"]
+reason = "egr_user[47:40] carries the verdict in place of the ingress sideband's bits 47:40, which the block never reads (interface, Ports)"
