@@ -137,10 +137,11 @@ ci: | $(BUILD_DIR)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 
-# a reduced copy of the placement picture for runs/
-picture: place
+# reduced copies of the placement and routed pictures for runs/
+picture: finish
 	@mkdir -p runs
 	convert $(BUILD_DIR)/reports/place.png -resize 640x -colors 64 runs/place.png
+	convert $(BUILD_DIR)/reports/final.png -resize 640x -colors 64 runs/final.png
 
 # the project's own checks beside sign-off
 .PHONY: power ir-placed reset-check scan-check figures

@@ -33,6 +33,15 @@ set log [open $reports/eco.txt w]
 puts $log [format "before: setup worst %.1f ps (slow), hold worst %.1f ps (fast)" \
   [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 
+# wires of a signal net, gone so that the router routes it again
+proc destroy_wire {net} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+
 # Pins and places of every instance on each signal net
 proc net_signatures {} {
   set signatures {}
@@ -115,18 +124,68 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical > 0 || $clock_edits > 0
   set rerouted 0
   dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
+      incr rerouted [destroy_wire [$block findNet $name]]
     }
   }
-  puts $log "nets rerouted: $rerouted, instances locked: [llength $locked] of [llength [$block getInsts]]"
+
+  # The router can lose the pin access of a cell beside a moved one while
+  # keeping its old wires (DRT-1231), so the nets of every cell that abuts a
+  # new, resized or moved cell in its row are routed again too.
+  set rows {}
+  set moved {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    set name [$inst getName]
+    if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend moved $inst
+    }
+  }
+  set gap [expr {round(0.25 * $dbu)}]
+  set neighbours 0
+  foreach inst $moved {
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x0 x1 other
+      if {$other ne $inst && $x1 >= [$box xMin] - $gap && $x0 <= [$box xMax] + $gap} {
+        foreach iterm [$other getITerms] {
+          incr neighbours [destroy_wire [$iterm getNet]]
+        }
+      }
+    }
+  }
+  puts $log "nets rerouted: $rerouted changed, $neighbours beside [llength $moved] new, resized or moved cells; instances locked: [llength $locked] of [llength [$block getInsts]]"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+  # A pin that still has no access point stops the router at the end of
+  # its pass. The nets of those cells lose their wires and the route runs
+  # again, at most twice more.
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::redirectFileBegin $reports/eco_route_$attempt.log
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+    utl::redirectFileEnd
+    if {!$failed} {
+      break
+    }
+    set text [read [set route_log [open $reports/eco_route_$attempt.log]]]
+    close $route_log
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
+      error "eco detailed route failed (attempt $attempt): $message"
+    }
+    set cleared 0
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        incr cleared [destroy_wire [$iterm getNet]]
+      }
+    }
+    puts $log "detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access (DRT-1231), $cleared nets cleared"
+  }
   if {[check_antennas -report_file $reports/eco_antennas.txt]} {
     repair_antennas -jumper_only
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1

@@ -28,3 +28,6 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
+
+# routed block without the grid; runs/ keeps a reduced copy
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/final.png
