@@ -10,10 +10,10 @@ array over it and an AXI4-Lite fabric port. Ports and registers are given in
 Outline and pins
 ----------------
 
-The outline is a rectangle about 1.5 wide by 1 high, sized for 53%
-utilization and fixed at RTL freeze from the synthesized area. Until then the
-floorplan uses about 197.6 by 131.8 um. The derivation is in the
-specification's :ref:`spec-floorplan`.
+The die is 187.33 by 125.28 um (23,468 um2), with the core 1.08 um inside
+every edge. It was sized for 53% utilization from the synthesized area of the
+frozen RTL and is fixed. The derivation is in the specification's
+:ref:`spec-floorplan`.
 
 .. list-table::
    :header-rows: 1

@@ -787,12 +787,16 @@ and macros over the core area. The macro area is
    = 3,511.2 + 2,809.0 + 1,123.6 = 7,443.7, about 7,444 um2.
 
 With A the standard-cell area, the core height is
-H = sqrt((A + 7,444) / (0.53 x 1.5)), rounded up to an even number of rows
-(0.54 um), and the width is W = 1.5 H, rounded up to the placement site
-(0.054 um). A is to be fixed at RTL freeze from the synthesized area. Until
-then a placeholder of 6,300 um2 (about 35,000 cells) is used. It gives
-(6,300 + 7,444) / 0.53 = 25,932 um2 and H = 131.48 um, rounded to 131.76 um
-(488 rows), and W = 197.64 um, which is 52.8% utilization.
+H = sqrt((A + 7,444) / (0.53 x 1.5)), rounded to the nearest even number of
+rows (0.54 um), and the width is the core area over H, rounded to the nearest
+placement site (0.054 um). The die adds 1.08 um on every side.
+
+The RTL is frozen, and A is the synthesized area of the frozen RTL, 4,637.8
+um2 (about 35,400 cells at ``CHECK_LANES`` 8). The core area is
+(4,637.8 + 7,443.7) / 0.53 = 22,795 um2, H = 123.12 um (228 row pairs) and
+W = 185.17 um, which is 53.0% utilization. The die is 187.33 by 125.28 um
+(23,468 um2), and this outline is fixed. From the freeze on, an RTL change
+needs a reason from a report, a review finding or a failing test.
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -872,11 +876,11 @@ from M4 to M5. The chip provides one bump array of 50 um pitch, shared by VDD
 and VSS, with the two rails alternating on neighbouring sites. Each rail thus
 has a bump every 100 um along a row and column, one per 5,000 um2. Until the
 chip fixes the block's position, the array is taken with its first site 25 um
-from the lower-left core corner in both directions, and VDD on sites whose
+from the lower-left die corner in both directions, and VDD on sites whose
 row and column indices add to an even number. The IR analysis is fed only at
-these sites, each over its pad footprint on the M9 straps. The placeholder
-outline holds 4 by 3 sites, 6 for each rail. The M8 and M9 straps are sized
-on that basis before the outline is frozen.
+these sites, each over its pad footprint on the M9 straps. The frozen
+outline holds 4 by 3 sites, 6 for each rail, and the M8 and M9 straps are
+sized on that basis.
 
 The static drop on each rail is at most 3% at 1.25 times full-load power,
 which is 2.4% (16.8 mV at 0.7 V) at the full-load workload's power. Full load
