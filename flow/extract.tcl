@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set stage $::env(EXTRACT_STAGE)
 read_db $build/$stage.odb
+read_libraries SS
 set_flow_rc
 # The kit has one set of extraction rules, so both corners read one SPEF.
 define_process_corner -ext_model_index 0 X
