@@ -1,8 +1,7 @@
 # Timing ECO on the routed database, on parasitics extracted from it
 # (flow/extract.tcl), then fill. Setup is repaired at SS and hold at FF.
 # Cells that the repair leaves alone are locked while the new and resized
-# ones are legalised; every net whose pins changed or moved loses its wires
-# and is routed again, incrementally.
+# ones are legalised, and the block is routed again from its guides.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -42,24 +41,6 @@ proc destroy_wire {net} {
   return 1
 }
 
-# Pins and places of every instance on each signal net
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 # Register clock pins over 50 ps of slew at SS get a buffer of their own at
 # their centroid, since sign-off allows 60 ps at TT and estimated wires gave
 # routed leaf nets up to 40 ps more than placement showed (r05).
@@ -88,7 +69,6 @@ set clock_edits [dict size $slow_clocks]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $log "slew and capacitance violations before: $electrical"
 if {$setup_before < 0 || $hold_before < 0 || $electrical > 0 || $clock_edits > 0} {
-  set before [net_signatures]
   set unchanged {}
   foreach inst [$block getInsts] {
     dict set unchanged [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -120,72 +100,27 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical > 0 || $clock_edits > 0
     $inst setPlacementStatus PLACED
   }
 
-  set after [net_signatures]
-  set rerouted 0
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      incr rerouted [destroy_wire [$block findNet $name]]
-    }
-  }
-
-  # The router can lose the pin access of a cell beside a moved one while
-  # keeping its old wires (DRT-1231), so the nets of every cell that abuts a
-  # new, resized or moved cell in its row are routed again too.
-  set rows {}
-  set moved {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    set name [$inst getName]
-    if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      lappend moved $inst
-    }
-  }
-  set gap [expr {round(0.25 * $dbu)}]
-  set neighbours 0
-  foreach inst $moved {
-    set box [$inst getBBox]
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry x0 x1 other
-      if {$other ne $inst && $x1 >= [$box xMin] - $gap && $x0 <= [$box xMax] + $gap} {
-        foreach iterm [$other getITerms] {
-          incr neighbours [destroy_wire [$iterm getNet]]
-        }
-      }
-    }
-  }
-  puts $log "nets rerouted: $rerouted changed, $neighbours beside [llength $moved] new, resized or moved cells; instances locked: [llength $locked] of [llength [$block getInsts]]"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  # A pin that still has no access point stops the router at the end of
-  # its pass. The nets of those cells lose their wires and the route runs
-  # again, at most twice more.
-  set_thread_count $::env(ROUTE_THREADS)
-  for {set attempt 1} {1} {incr attempt} {
-    utl::redirectFileBegin $reports/eco_route_$attempt.log
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-    utl::redirectFileEnd
-    if {!$failed} {
-      break
-    }
-    set text [read [set route_log [open $reports/eco_route_$attempt.log]]]
-    close $route_log
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
-      error "eco detailed route failed (attempt $attempt): $message"
-    }
-    set cleared 0
-    foreach {line pin} $pins {
-      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for pin $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        incr cleared [destroy_wire [$iterm getNet]]
-      }
-    }
-    puts $log "detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access (DRT-1231), $cleared nets cleared"
+  # On a routed database the router works out pin access around the old
+  # wires, and in tests on r05 it lost the access points of pins on nets that
+  # the ECO never touched (DRT-1231), again after their wires were cleared.
+  # So every signal net loses its wires and is routed again from the
+  # global-route guides, as in the route stage.
+  set cleared 0
+  foreach net [$block getNets] {
+    incr cleared [destroy_wire $net]
   }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      incr changed
+    }
+  }
+  puts $log "new, resized or moved cells: $changed, nets routed again: $cleared"
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   if {[check_antennas -report_file $reports/eco_antennas.txt]} {
     repair_antennas -jumper_only
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
