@@ -95,7 +95,9 @@ A run named as passing passed in ``signoff run --only bench`` at commit
      - Every register on a port path sits behind gates of one depth and is
        balanced as one group.
      - post-CTS clock arrival report at SS and FF, and sign-off's
-       ``port_skew_ns``, not run yet
+       ``port_skew_ns`` on the routed design (run r07): within the window
+       at TT and FF, 49.9 ps at SS against 44.45 ps on 4 of 1,463 port
+       registers, listed as a miss
    * - DR10
      - At about 1.3 W/mm2 the grid is near the 2.4% limit, and the presence
        macros clustered on one edge reached 2.7 to 4.7 W/mm2 locally.
@@ -103,14 +105,16 @@ A run named as passing passed in ``signoff run --only bench`` at commit
      - Bumps feed the M9 straps at their pad footprint, the presence banks
        are split between the north and south edges, and IR is analysed on the
        first placed design before the outline is frozen.
-     - IR analysis of the placed design with bump sources, 0.66% VDD and 0.84% VSS against 2.4% (run r03); the routed design is not analysed yet
+     - IR analysis of the placed design with bump sources, 0.66% VDD and 0.84% VSS against 2.4% (run r03); sign-off's drop on the routed design fed at the 42 pad-footprint points of each rail, 1.85% VDD and 2.00% VSS, passes (run r07)
    * - DR11
      - BIST on all 11 macros at once drew about 2.5 times the full-load SRAM
        power, above the power at which the grid is signed off.
      - medium
      - BIST tests three groups of macros in turn, keeping its SRAM power
        below full load.
-     - ``bist`` passes; its power beside full load is not run yet
+     - ``bist`` passes on the RTL and in gate-level simulation of the
+       final netlist (sign-off's gatesim, run r07); BIST standard-cell and
+       SRAM power is 62.1% of full load (project power script, run r07)
    * - DR12
      - ``enum_values_per_cycle`` over the mixed workload reported the traffic
        mix, not the checker's capacity.
@@ -146,4 +150,4 @@ A run named as passing passed in ``signoff run --only bench`` at commit
      - One shared 50 um array with VDD and VSS alternating. IR analysis is
        fed only there, and the straps are sized on that basis before the
        outline is frozen.
-     - IR analysis fed only at the shared bump array, run r03 on the placed design; the routed design is not analysed yet
+     - IR analysis fed only at the shared bump array, run r03 on the placed design and sign-off's IR check on the routed design (run r07), both pass

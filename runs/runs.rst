@@ -68,3 +68,23 @@ specification's uncertainty. Area is standard cells and macros.
      - 0 (router)
      - 13,473
      - :doc:`r05_route`
+   * - r06
+     - 345dbd0
+     - full sign-off run on r05
+     - -38.8
+     - -106.1
+     - -3.4 (SS)
+     - 0
+     - 0 (router), DRC pass
+     - 13,473
+     - :doc:`r06_signoff_r05`
+   * - r07
+     - 063755f to ade9f1a
+     - ``make signoff`` from a clean checkout, GDS and full sign-off
+     - 0 (worst +7.7)
+     - 0
+     - -3.4 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 13,743
+     - :doc:`r07_make_signoff`
