@@ -114,5 +114,5 @@ a cache folder.
 | `make picture` | reduced pictures of the placed and routed block for `runs/` |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the bench cases |
 
-Detailed routing and the ECO's routing take about 75 minutes each at 8
-threads, and a whole `make signoff` about four hours.
+Detailed routing and the ECO's routing take about 80 minutes each at 8
+threads, and a whole `make signoff` about three and a half hours (r07).
