@@ -795,8 +795,10 @@ The RTL is frozen, and A is the synthesized area of the frozen RTL, 4,637.8
 um2 (about 35,400 cells at ``CHECK_LANES`` 8). The core area is
 (4,637.8 + 7,443.7) / 0.53 = 22,795 um2, H = 123.12 um (228 row pairs) and
 W = 185.17 um, which is 53.0% utilization. The die is 187.33 by 125.28 um
-(23,468 um2), and this outline is fixed. From the freeze on, an RTL change
-needs a reason from a report, a review finding or a failing test.
+(23,468 um2), and this outline is fixed. It is also a limit of the block:
+the die area must not exceed 23,470 um2 (``die_area_um2``), which only the
+187.33 by 125.28 um outline meets. From the freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test.
 
 .. list-table:: Macro placement
    :header-rows: 1

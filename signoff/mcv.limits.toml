@@ -65,3 +65,7 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 23470
