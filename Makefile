@@ -10,6 +10,7 @@ CHECK_LANES  ?= 8
 
 RTL_FILES    := rtl/mcv_pkg.sv $(filter-out rtl/mcv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES    := $(sort $(wildcard constraints/*.sdc))
+COMMON       := flow/common.tcl flow/layer_rc.tcl
 
 # synthesis
 ABC_SCRIPT   ?= abc_speed
@@ -62,25 +63,25 @@ synth: | $(BUILD_DIR)
 	$(call run_stage,synth,$(RTL_FILES) flow/synth.tcl,CHECK_LANES=$(CHECK_LANES) ABC_SCRIPT=$(ABC_SCRIPT) ABC_DELAY=$(ABC_DELAY),yosys -c flow/synth.tcl,$(BUILD_DIR)/synth.v)
 
 floorplan: synth
-	$(call run_stage,floorplan,$(BUILD_DIR)/synth.v flow/common.tcl flow/floorplan.tcl,UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) THREADS=$(THREADS),$(OPENROAD) flow/floorplan.tcl,$(BUILD_DIR)/floorplan.odb)
+	$(call run_stage,floorplan,$(BUILD_DIR)/synth.v $(COMMON) flow/floorplan.tcl,UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) THREADS=$(THREADS),$(OPENROAD) flow/floorplan.tcl,$(BUILD_DIR)/floorplan.odb)
 
 pdn: floorplan
-	$(call run_stage,pdn,$(BUILD_DIR)/floorplan.odb flow/common.tcl flow/pdn.tcl flow/bump_sources.tcl,THREADS=$(THREADS),$(OPENROAD) flow/pdn.tcl,$(BUILD_DIR)/pdn.odb)
+	$(call run_stage,pdn,$(BUILD_DIR)/floorplan.odb $(COMMON) flow/pdn.tcl flow/bump_sources.tcl,THREADS=$(THREADS),$(OPENROAD) flow/pdn.tcl,$(BUILD_DIR)/pdn.odb)
 
 place: pdn
-	$(call run_stage,place,$(BUILD_DIR)/pdn.odb $(SDC_FILES) flow/common.tcl flow/place.tcl flow/report.tcl,THREADS=$(THREADS),$(OPENROAD) flow/place.tcl && STAGE=place $(OPENROAD) flow/report.tcl,$(BUILD_DIR)/place.odb)
+	$(call run_stage,place,$(BUILD_DIR)/pdn.odb $(SDC_FILES) $(COMMON) flow/place.tcl flow/report.tcl,THREADS=$(THREADS),$(OPENROAD) flow/place.tcl && STAGE=place $(OPENROAD) flow/report.tcl,$(BUILD_DIR)/place.odb)
 
 scan: place
-	$(call run_stage,scan,$(BUILD_DIR)/place.odb $(SDC_FILES) flow/common.tcl flow/scan.tcl flow/report.tcl,THREADS=$(THREADS),$(OPENROAD) flow/scan.tcl && STAGE=scan $(OPENROAD) flow/report.tcl,$(BUILD_DIR)/scan.odb)
+	$(call run_stage,scan,$(BUILD_DIR)/place.odb $(SDC_FILES) $(COMMON) flow/scan.tcl flow/report.tcl,THREADS=$(THREADS),$(OPENROAD) flow/scan.tcl && STAGE=scan $(OPENROAD) flow/report.tcl,$(BUILD_DIR)/scan.odb)
 
 cts: scan
-	$(call run_stage,cts,$(BUILD_DIR)/scan.odb $(SDC_FILES) flow/common.tcl flow/corners.tcl flow/cts.tcl,THREADS=$(THREADS),$(OPENROAD) flow/cts.tcl,$(BUILD_DIR)/cts.odb)
+	$(call run_stage,cts,$(BUILD_DIR)/scan.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/cts.tcl,THREADS=$(THREADS),$(OPENROAD) flow/cts.tcl,$(BUILD_DIR)/cts.odb)
 
 global_route: cts
-	$(call run_stage,global_route,$(BUILD_DIR)/cts.odb $(SDC_FILES) flow/common.tcl flow/corners.tcl flow/global_route.tcl,THREADS=$(THREADS),$(OPENROAD) flow/global_route.tcl,$(BUILD_DIR)/route_global.odb)
+	$(call run_stage,global_route,$(BUILD_DIR)/cts.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/global_route.tcl,THREADS=$(THREADS),$(OPENROAD) flow/global_route.tcl,$(BUILD_DIR)/route_global.odb)
 
 route: global_route
-	$(call run_stage,route,$(BUILD_DIR)/route_global.odb $(SDC_FILES) flow/common.tcl flow/corners.tcl flow/route.tcl,THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS),$(OPENROAD) flow/route.tcl,$(BUILD_DIR)/route.odb)
+	$(call run_stage,route,$(BUILD_DIR)/route_global.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/route.tcl,THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS),$(OPENROAD) flow/route.tcl,$(BUILD_DIR)/route.odb)
 
 # KLayout reads the LEFs named in its technology file relative to the
 # DEF's folder, so the file is written beside the DEF.
@@ -99,14 +100,15 @@ STREAM       := python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(
 
 # timing ECO on parasitics extracted from the routed database, then fill
 eco: route
-	$(call run_stage,eco,$(BUILD_DIR)/route.odb $(SDC_FILES) flow/common.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl,THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS),EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl,$(BUILD_DIR)/eco.odb)
+	$(call run_stage,eco,$(BUILD_DIR)/route.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/extract.tcl flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_fill.tcl,THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS),flow/eco.sh,$(BUILD_DIR)/eco.odb)
 
 finish: eco
-	$(call run_stage,finish,$(BUILD_DIR)/eco.odb $(SDC_FILES) flow/common.tcl flow/corners.tcl flow/finish.tcl,THREADS=$(THREADS),$(OPENROAD) flow/finish.tcl && $(STREAM),$(BUILD_DIR)/final.gds)
+	$(call run_stage,finish,$(BUILD_DIR)/eco.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/finish.tcl,THREADS=$(THREADS),$(OPENROAD) flow/finish.tcl && $(STREAM),$(BUILD_DIR)/final.gds)
 
-# hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
+# hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of
+# every mode at SS and FF, and the routed database
 views: finish
-	$(call run_stage,views,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(SDC_FILES) flow/common.tcl flow/views.tcl,THREADS=$(THREADS),CORNER=SS $(OPENROAD) flow/views.tcl && CORNER=FF $(OPENROAD) flow/views.tcl && cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/,$(BUILD_DIR)/views/mcv_ff.lib)
+	$(call run_stage,views,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds $(SDC_FILES) $(COMMON) flow/views.tcl,THREADS=$(THREADS),rm -rf $(BUILD_DIR)/views && for corner in SS FF; do CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; for mode in func bist shift capture; do CORNER=$$corner MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done; done && cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/mcv.gds && cp $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/mcv.spef && cp $(BUILD_DIR)/final.odb $(BUILD_DIR)/views/mcv.odb,$(BUILD_DIR)/views/mcv.odb)
 
 # The whole sign-off run, then the project's own checks of what the command
 # does not measure. Every step runs; the target fails if any of them failed.
@@ -144,10 +146,15 @@ picture: finish
 	convert $(BUILD_DIR)/reports/final.png -resize 640x -colors 64 runs/final.png
 
 # the project's own checks beside sign-off
-.PHONY: power ir-placed reset-check scan-check figures
+.PHONY: power ir ir-placed reset-check scan-check figures clock-skew check-views bist-gate
 
-power: place
+power: finish
 	python3 scripts/power_ratios.py
+
+# idle, quarter and full load, and full load at 1.25 times its power
+ir: finish
+	python3 scripts/power_ratios.py --activity-only
+	$(OPENROAD) scripts/ir_workloads.tcl
 
 ir-placed: place
 	python3 scripts/power_ratios.py --odb $(BUILD_DIR)/place.odb --activity-only
@@ -161,6 +168,17 @@ scan-check: scan
 
 figures:
 	python3 scripts/design_figures.py
+
+# skew and insertion at SS, TT and FF on the final database's extracted wires
+clock-skew:
+	$(OPENROAD) scripts/clock_skew.tcl
+
+check-views: views
+	VIEWS_DIR=$(BUILD_DIR)/views $(OPENROAD) scripts/check_views.tcl
+
+# memory BIST on the final netlist, passing and with a forced read-data fault
+bist-gate: finish
+	scripts/bist_gate.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

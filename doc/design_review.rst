@@ -6,8 +6,15 @@ bench run, or the flow or sign-off report, that covers it. Rows DR1 to DR12
 are faults of the plan and rows R1 to R4 faults of the specification. Every
 fix is part of the specification, and no requirement was eased.
 
-A run named as passing passed in ``signoff run --only bench`` at commit
-6173170, on RTL. Gate-level runs have not been made yet.
+A bench test named as passing passed on the RTL in ``signoff run --only
+bench`` at commit 6173170 and again in the full sign-off of run r07. In r07
+the sign-off's gate-level simulation ran every bench test on the synthesized
+netlist and on the final routed netlist, each from three random initial
+states and from all ones, and every run passed. It uses functional cell
+models, so it shows no timing. The same sign-off proved the final netlist
+equal to the RTL and to the synthesized netlist (outputs, register next
+states, clocks, resets and macro inputs), with ``scan_en`` and ``test_mode``
+at 0. "Both netlists" below means these two gate-level runs.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +32,10 @@ A run named as passing passed in ``signoff run --only bench`` at commit
      - Nine ranks, R0 to R8, with the verdict merged at the input of the
        egress register and the counters one cycle behind it. Latency is the
        number of ranks from pin to pin.
-     - ``workload`` (``latency_cycles`` = 9), passes
+     - ``workload`` (``latency_cycles`` = 9), passes on the RTL and both
+       netlists (run r07). The bench fails a chunk that does not leave
+       exactly 9 cycles after it entered, and the final netlist gives 9 from
+       every initial state.
    * - DR2
      - Presence forwarding matched on the chunk's level, while a ``som`` at
        L reads L-1 and writes L-1 and L. A required field at level 0 followed
@@ -34,7 +44,7 @@ A run named as passing passed in ``signoff run --only bench`` at commit
      - high
      - The read address is compared with every held write address, two for
        a ``som``, and the newest match is taken.
-     - ``errors``, passes
+     - ``errors``, passes on the RTL and both netlists (run r07)
    * - DR3
      - After BIST the tables and the presence stack held test patterns, and
        checking resumed against them at once.
@@ -43,7 +53,7 @@ A run named as passing passed in ``signoff run --only bench`` at commit
        software after reloading. BIST start also clears every open bit and
        UTF-8 state, and a context is checked again from its next level-0
        ``som``.
-     - ``bist``, passes
+     - ``bist``, passes on the RTL and both netlists (run r07)
    * - DR4
      - A table write waiting for a slot lived on the core side, which only
        ``core_rst_n`` reset. A minimum ``cfg_rst_n`` ended before the write
@@ -52,7 +62,9 @@ A run named as passing passed in ``signoff run --only bench`` at commit
      - high
      - Either reset resets the table sequencer, which abandons a waiting
        access. The slave accepts nothing until the sequencer is idle.
-     - ``reset_cfg``, ``reset_core``, ``reset_both`` (a reset at every core-cycle offset of a table write under full load), pass
+     - ``reset_cfg``, ``reset_core``, ``reset_both`` (a reset at every
+       core-cycle offset of a table write under full load), pass on the RTL
+       and both netlists (run r07)
    * - DR5
      - Counters and causes on ``cfg_clk`` missed errors that were high for
        one core cycle between two cfg edges, and a one-cycle command was seen
@@ -61,7 +73,9 @@ A run named as passing passed in ``signoff run --only bench`` at commit
      - Counters, sticky causes and interrupt status live on ``core_clk`` and
        are read as levels. Commands and completions between the domains are
        levels held until acknowledged.
-     - ``errors``, passes
+     - ``errors``, passes on the RTL and both netlists, and sign-off's
+       crossings check passes with the two clocks related and timed
+       together (run r07)
    * - DR6
      - With 4 lanes, words 4 to 7 of a packed-enum chunk went unchecked, a
        half-kept word was neither checked nor flagged, and the parser could
@@ -70,7 +84,9 @@ A run named as passing passed in ``signoff run --only bench`` at commit
      - A packed-enum chunk carries at most ``CHECK_LANES`` words and a kept
        byte count that is a multiple of 4, else it is a framing error.
        ``CHECK_LANES`` is readable in ``CAPABILITY``.
-     - ``errors``, passes
+     - ``errors``, passes on the RTL and both netlists (run r07), at
+       ``CHECK_LANES`` 8. Every recorded run is at 8 lanes, where no chunk
+       can carry more words than lanes, so that case is not exercised.
    * - DR7
      - Framing checks at R2 read open bits set at R5, so a field right after
        its ``som``, or a ``som`` right after an ``eom`` at the same level, was
@@ -79,7 +95,7 @@ A run named as passing passed in ``signoff run --only bench`` at commit
      - The open bits and every check that reads them sit in the presence
        unit's R5 loop. The classifier checks only rules that depend on the
        chunk alone.
-     - ``errors``, passes
+     - ``errors``, passes on the RTL and both netlists (run r07)
    * - DR8
      - An enum entry spans both range macros, and a command wrote only one.
        Between the two commits a live enum held a mixed entry and flagged
@@ -87,7 +103,10 @@ A run named as passing passed in ``signoff run --only bench`` at commit
      - medium
      - Eight data words, and both range macros written in one slot by one
        command.
-     - ``table_live``, passes
+     - ``table_live``, passes on the RTL and both netlists (run r07). Open:
+       hold on this write path misses by 3.4 ps at FF
+       (``command_wdata[110]_reg`` to ``u_range_a`` write data), which the
+       gate-level runs cannot show (r07).
    * - DR9
      - Port registers at different gating depths on edges about 200 um apart
        could not meet the port-register window of 5% of the period (44 ps).
@@ -95,9 +114,9 @@ A run named as passing passed in ``signoff run --only bench`` at commit
      - Every register on a port path sits behind gates of one depth and is
        balanced as one group.
      - post-CTS clock arrival report at SS and FF, and sign-off's
-       ``port_skew_ns`` on the routed design (run r07): within the window
-       at TT and FF, 49.9 ps at SS against 44.45 ps on 4 of 1,463 port
-       registers, listed as a miss
+       ``port_skew_ns`` on the routed design (run r07). Open: within the
+       window at TT (38.2 ps) and FF (31.4 ps), but 49.9 ps at SS against
+       44.45 ps on 4 of 1,463 port registers, listed as a miss
    * - DR10
      - At about 1.3 W/mm2 the grid is near the 2.4% limit, and the presence
        macros clustered on one edge reached 2.7 to 4.7 W/mm2 locally.
@@ -112,37 +131,41 @@ A run named as passing passed in ``signoff run --only bench`` at commit
      - medium
      - BIST tests three groups of macros in turn, keeping its SRAM power
        below full load.
-     - ``bist`` passes on the RTL and in gate-level simulation of the
-       final netlist (sign-off's gatesim, run r07); BIST standard-cell and
-       SRAM power is 62.1% of full load (project power script, run r07)
+     - ``bist`` passes on the RTL and both netlists (run r07). BIST
+       standard-cell and SRAM power is 62.1% of full load (project power
+       script, run r07).
    * - DR12
      - ``enum_values_per_cycle`` over the mixed workload reported the traffic
        mix, not the checker's capacity.
      - low
      - The figure is counted over a phase of back-to-back packed-enum
        chunks.
-     - ``workload`` (``enum_values_per_cycle``), passes
+     - ``workload`` (``enum_values_per_cycle`` = 8), passes on the RTL and
+       both netlists (run r07)
    * - R1
      - ``bist_mode`` was held by case analysis in func as well as bist, so
        its path into the block was never timed.
      - medium
      - ``bist_mode`` is not held in func. It has an input delay and is
        captured in one register whose output feeds every user.
-     - func-mode timing of the ``bist_mode`` input register, passes at placement (``signoff run --early`` finds it constrained)
+     - func-mode timing of the ``bist_mode`` input register. ``signoff run
+       --early`` finds it constrained at placement, and on the routed design
+       its setup at SS and hold at every corner are met, with every input
+       constrained (sign-off, run r07).
    * - R2
      - Enum bounds had no stated signedness and no encoding for an unused
        pair, so the model and the RTL could differ.
      - medium
      - Bounds are signed 32-bit and inclusive. A pair with lo greater than
        hi admits nothing.
-     - ``errors``, passes
+     - ``errors``, passes on the RTL and both netlists (run r07)
    * - R3
      - The effect of a framing error on the level state was not stated.
      - medium
      - A ``som`` always reloads its level and closes deeper levels, and an
        ``eom`` closes its own and deeper levels, even when the chunk is
        flagged.
-     - ``errors``, passes
+     - ``errors``, passes on the RTL and both netlists (run r07)
    * - R4
      - The grid plan gave each rail its own 50 um bump array, twice the bumps
        that the chip provides, so the IR analysis was optimistic.
@@ -151,3 +174,12 @@ A run named as passing passed in ``signoff run --only bench`` at commit
        fed only there, and the straps are sized on that basis before the
        outline is frozen.
      - IR analysis fed only at the shared bump array, run r03 on the placed design and sign-off's IR check on the routed design (run r07), both pass
+
+Sign-off of run r07 leaves three misses open, each in the sign-off's pending
+list with its figure. Hold misses by 3.4 ps at FF on one SRAM write-data pin
+(DR8) and four port registers lie outside the window at SS (DR9). Slew is
+over Liberty's 320 ps on 41 to 45 data pins (worst 510 ps at SS on
+``rank_data[1209]_reg/D``), which no row of this review concerns. All three
+appeared in the ECO stage, which repaired on the first route's wires and then
+routed the block again. A second ECO round on the extracted wires of the
+final database has not been run.

@@ -5,60 +5,269 @@ The MCV is one flat hard block, ``mcv``, placed once for each 200G port. It
 abuts the field parser on its west edge and faces the DMA writer across a
 channel on its east edge. The chip provides its clocks, resets, a 50 um bump
 array over it and an AXI4-Lite fabric port. Ports and registers are given in
-:doc:`interface`.
+:doc:`interface`, and their behaviour in the specification.
+
+Figures below name the run that made them. They come from run r07, whose
+routed database was made by ``make signoff`` from a clean checkout, and from
+the hand-off views built from that database, and they will be replaced by
+those of a later run. The block is not signed off. Its open items are listed
+at the end.
 
 Outline and pins
 ----------------
 
 The die is 187.33 by 125.28 um (23,468 um2), with the core 1.08 um inside
-every edge. It was sized for 53% utilization from the synthesized area of the
-frozen RTL and is fixed. The derivation is in the specification's
-:ref:`spec-floorplan`.
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - ports
-     - neighbour
-   * - west
-     - ``ing_*``, ``crd_return``
-     - field parser, abutting
-   * - east
-     - ``egr_*``
-     - DMA writer, across a channel
-   * - north
-     - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, ``axil_*``,
-       ``irq``
-     - clock and reset distribution, AXI4-Lite fabric
-   * - south
-     - ``scan_*``, ``test_mode``, ``bist_*``
-     - test controller
+every edge. The abstract LEF gives it as 187.326 by 125.28 um. The outline was
+sized for 53% utilization from the synthesized area of the frozen RTL and is
+fixed. The derivation is in the specification's :ref:`spec-floorplan`.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry the block's power
-grid, which takes VDD and VSS from the bumps above it.
+grid, which takes VDD and VSS from the bumps above it. Every signal pin sits
+on the die edge. West and east pins are 0.096 um deep and alternate between
+M4 (0.024 um wide) and M6 (0.032 um) at a pitch of about 0.34 um. Both edges
+carry the chunk in the same order, so each bit leaves the east edge at nearly
+the height at which it enters the west edge. North and south pins are 0.024 by 0.084 um on M5 at a pitch of
+0.096 um, except ``cfg_clk``, ``cfg_rst_n`` and ``core_rst_n``, which are
+0.032 by 0.069 um on M7.
+
+The tables give the centre of each pin along its edge, measured from the die
+origin at the lower-left corner, as in the abstract LEF built from the r07
+database. The LEF holds every pin's exact shape.
+
+.. list-table:: West edge (x = 0), neighbour: field parser, abutting
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - y (um)
+     - order
+   * - ``ing_data[127:0]``, ``ing_keep[15:0]``
+     - 144
+     - 5.100 to 53.904
+     - byte 0 first, each byte's eight data bits from bit 0 up, then its
+       keep bit
+   * - ``ing_valid``
+     - 1
+     - 54.252
+     - 
+   * - ``crd_return``
+     - 1
+     - 54.608
+     - 
+   * - ``ing_user[47:0]``
+     - 48
+     - 54.972 to 70.992
+     - bit 0 first
+   * - ``ing_data[255:128]``, ``ing_keep[31:16]``
+     - 144
+     - 71.340 to 120.208
+     - byte 16 first, as above
+
+.. list-table:: East edge (x = 187.326), neighbour: DMA writer, across a channel
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - y (um)
+     - order
+   * - ``egr_data[127:0]``, ``egr_keep[15:0]``
+     - 144
+     - 5.100 to 54.096
+     - as on the west edge
+   * - ``egr_valid``
+     - 1
+     - 54.396
+     - 
+   * - ``egr_user[47:0]``
+     - 48
+     - 54.736 to 70.860
+     - bit 0 first
+   * - ``egr_data[255:128]``, ``egr_keep[31:16]``
+     - 144
+     - 71.184 to 120.204
+     - as on the west edge
+
+.. list-table:: North edge (y = 125.28), neighbours: clock and reset distribution, AXI4-Lite fabric
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - x (um)
+   * - ``cfg_clk``, ``cfg_rst_n``, ``core_rst_n``, ``core_clk``
+     - 4
+     - 60.432, 60.560, 60.688, 60.780
+   * - ``axil_araddr[11:1]``
+     - 11
+     - 112.044 to 113.004
+   * - ``axil_arready``, ``axil_arvalid``
+     - 2
+     - 113.100, 113.196
+   * - ``axil_awaddr[11:0]``
+     - 12
+     - 113.292 to 114.348
+   * - ``axil_awready``, ``axil_awvalid``, ``axil_bready``
+     - 3
+     - 114.444, 114.540, 114.636
+   * - ``axil_bresp[1:0]``, ``axil_bvalid``
+     - 3
+     - 114.732 to 114.924
+   * - ``axil_rdata[31:0]``
+     - 32
+     - 115.020 to 117.996
+   * - ``axil_rready``, ``axil_rresp[1:0]``, ``axil_rvalid``
+     - 4
+     - 118.092 to 118.380
+   * - ``axil_wdata[31:0]``
+     - 32
+     - 118.476 to 121.452
+   * - ``axil_wready``, ``axil_wstrb[3:0]``, ``axil_wvalid``
+     - 6
+     - 121.548 to 122.028
+   * - ``irq``
+     - 1
+     - 122.124
+   * - ``axil_araddr[0]``
+     - 1
+     - 122.220
+
+.. list-table:: South edge (y = 0), neighbour: test controller
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - x (um)
+   * - ``scan_in[15:0]``
+     - 16
+     - 48.684 to 50.124
+   * - ``bist_done``, ``test_mode``
+     - 2
+     - 87.564, 87.660
+   * - ``scan_out[15:0]``
+     - 16
+     - 87.756 to 89.196
+   * - ``scan_en``, ``bist_mode``, ``bist_fail``
+     - 3
+     - 89.292, 89.388, 89.484
+
+On the north and south edges the pins of a bus are placed in the order of
+their names as text (bit 10 follows bit 1), and ``axil_araddr[0]`` sits apart
+from the other address bits. The edges hold 338, 337, 111 and 37 pins, as the
+specification's pin table requires.
 
 Clocks
 ------
 
-``core_clk`` runs at 889 ps. ``cfg_clk`` runs at 1778 ps, divided from
-``core_clk`` outside the block, and must arrive at the block pins with its
-rising edges on every other rising edge of ``core_clk``. The block balances
-its two trees to one insertion delay, reported after clock tree synthesis,
-and times every crossing between them as a synchronous path of one core
-period. No clock is asynchronous. In shift and capture both clocks run at
-10 ns with the same edges.
+``core_clk`` runs at 889 ps and ``cfg_clk`` at 1778 ps. ``cfg_clk`` is divided
+from ``core_clk`` outside the block, and its rising edges must reach the
+``cfg_clk`` pin together with every other rising edge of ``core_clk`` at the
+``core_clk`` pin. No clock is asynchronous, and every path between the two
+domains is timed as a synchronous path of one core period. In shift and
+capture both clocks run at 10 ns with the same edges, and BIST runs on the
+functional clocks.
+
+The block balances its two trees to one insertion delay. The means below
+are taken over the registers, midway between early and late arrival, with 5%
+OCV.
+
+.. list-table:: Clock insertion behind the pins (r07)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - mean from the pin, no input driver (ps)
+     - mean with the specified input driver (ps)
+     - skew (ps)
+   * - ``core_clk``
+     - SS
+     - 6,072
+     - 298.9
+     - 326.6
+     - 103.1
+   * - ``cfg_clk``
+     - SS
+     - 371
+     - 302.9
+     - 327.6
+     - 71.5
+   * - ``core_clk``
+     - FF
+     - 6,072
+     - 185.5
+     - 196.1
+     - 64.7
+   * - ``cfg_clk``
+     - FF
+     - 371
+     - 188.8
+     - 198.2
+     - 62.7
+
+The crossings leave little room for skew between the two pins. At r07 the
+worst crossing paths have these slacks, and a skew between the pins moves
+each by its full amount.
+
+.. list-table:: Crossing slack with coincident edges at the two pins (r07)
+   :header-rows: 1
+
+   * - crossing
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - a late ``cfg_clk`` edge
+   * - ``core_clk`` to ``cfg_clk``
+     - +109.7
+     - +4.5
+     - eats the hold slack
+   * - ``cfg_clk`` to ``core_clk``
+     - +40.5
+     - -3.4 (an open item)
+     - eats the setup slack
+
+A ``cfg_clk`` edge that arrives early eats the other two figures. At r07 the
+block therefore tolerates a ``cfg_clk`` edge up to 4.5 ps after the
+``core_clk`` edge at FF and none before it, until the hold item is closed,
+and the chip must drive both pins from one balanced point.
 
 Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and synchronous to their own
-clocks, so the chip synchronizes each before the block. ``core_rst_n`` must be
-held low for at least 8 core cycles and ``cfg_rst_n`` for at least 4 cfg
-cycles. Either can be asserted alone or both together. A core reset loses
-the chunks in flight and resets the credits, so the parser must reset its
-credit count with ``core_rst_n``. A cfg reset leaves traffic running and
-disables checking until software enables it again.
+clocks, so the chip synchronizes each before the block. Each is timed as an
+input of its own clock with a 300 ps external delay. Either can be asserted
+alone or both together, and SRAM contents, the tables among them, survive
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``core_rst_n``
+     - 8 core cycles
+     - Clears the pipeline, so the chunks in flight are lost and
+       ``egr_valid`` is low. No chunk is sampled, ``crd_return`` stays low
+       and the parser must reset its credit count with this reset. Clears the
+       open and armed bits, UTF-8 states, counters, ``IRQ_STATUS``, the BIST
+       controller and its results, and the table sequencer. An AXI4-Lite
+       access waiting for the core side completes with SLVERR.
+       ``CONTROL.check_en`` is kept, so checking resumes at each context's
+       next level-0 message start. A ``bist_mode`` still high when the reset
+       ends starts BIST again. ``irq`` is low from the second cfg edge.
+   * - ``cfg_rst_n``
+     - 4 cfg cycles (8 core cycles)
+     - Clears the AXI4-Lite slave, ``CONTROL``, ``IRQ_ENABLE`` and the table
+       registers, and the table sequencer abandons a waiting table write. A
+       transaction in the slave gets no response, so the master must be
+       reset with it. Chunk traffic and credits go on, with checking
+       disabled until software sets ``CONTROL.check_en`` again. ``irq`` is
+       low from the second cfg edge.
+
+No AXI4-Lite transfer is accepted while either reset is low. After
+``core_rst_n`` ends the block returns 16 credits, one a cycle, and an access
+offered in the first cfg cycle after the resets end is accepted, although
+the slave may hold its ready signals low for a few cycles first. The
+behaviour at every pin is tabulated in :doc:`interface`, Resets at the pins.
 
 Credits and the parser
 ----------------------
@@ -68,10 +277,10 @@ the block returns 16 credits, and then one for each chunk that it samples.
 Credits stop for a short time while a table command waits for a memory slot.
 
 The parser is configured from ``CAPABILITY.CHECK_LANES``, which is fixed at
-synthesis between 4 and 8. A packed-enum chunk must carry at most that many
-32-bit words, with a kept byte count that is a multiple of 4. A chunk that
-breaks either rule is flagged as a framing error. ``CAPABILITY`` also gives
-the credit count and the number of contexts.
+synthesis between 4 and 8 (8 in r07). A packed-enum chunk must carry at most
+that many 32-bit words, with a kept byte count that is a multiple of 4. A
+chunk that breaks either rule is flagged as a framing error. ``CAPABILITY``
+also gives the credit count and the number of contexts.
 
 Bring-up
 --------
@@ -82,67 +291,381 @@ through ``TABLE_SELECT``, ``TABLE_ADDRESS``, ``TABLE_DATA0`` to
 then chunks pass with the "not checked" verdict, and each context is checked
 from its next level-0 message start. The tables survive both resets.
 
-Memory BIST and scan
---------------------
-
-The test controller raises ``bist_mode`` with the functional clocks running.
-BIST ends within 16,384 core cycles, when ``bist_done`` rises with
-``bist_fail`` beside it, and ``BIST_STATUS`` then names any failing macro.
-The controller lowers ``bist_mode`` after reading the result. Traffic may go
-on throughout and is passed as "not checked". BIST overwrites the tables, so
-software must load them again and set ``CONTROL.check_en``.
-
-Scan uses 16 chains on ``scan_in`` and ``scan_out``, with ``scan_en`` and
-``test_mode``, shifting at 100 MHz.
-
-Power and IR drop
------------------
-
-Full load is estimated at about 34 mW, including the SRAMs. The block feeds
-its grid only from the chip's 50 um bump array, shared by VDD and VSS on
-alternating sites. The block's own static drop, from the bumps to its cells,
-is held to 3% of the supply at 1.25 times full-load power. The drops of the
-package, the bumps and the chip's distribution above them add to the
-block's, so the chip budgets its own share so that the sum stays within its
-limit. The block's analysis assumes the bump array position stated in the
-specification's :ref:`spec-floorplan`, and is repeated when the chip fixes
-the block's position.
-
 Timing at the boundary
 ----------------------
 
 The block is closed against the external delays, input drivers and output
-loads stated in the specification's :ref:`spec-timing`. The parser, the DMA
-writer and the fabric must meet those delays on their side. The
-``core_clk`` port registers are balanced to within 44 ps of their mean clock
-arrival.
+loads stated in the specification's :ref:`spec-timing`. Every input is
+driven by ``BUFx4_ASAP7_75t_L``, every output is loaded with 4 fF, and every
+minimum external delay is 0. An external delay counts from the mean clock
+arrival at the block's registers of its clock, not from the clock pin. The
+parser, the DMA writer and the fabric must meet those delays on their side.
 
-Hand-off views
---------------
+.. list-table:: Port budgets and slack (r07, func mode, flow parasitics)
+   :header-rows: 1
 
-The block delivers these views, each built by ``make`` from its routed
-database:
+   * - ports
+     - clock
+     - external delay, max (ps)
+     - setup slack at SS (ps)
+     - hold slack at FF (ps)
+   * - ``ing_*``
+     - ``core_clk``
+     - 355
+     - +91.2
+     - +0.2
+   * - ``crd_return``
+     - ``core_clk``
+     - 400
+     - +247.8
+     - +87.9
+   * - ``egr_*``
+     - ``core_clk``
+     - 445
+     - +163.8
+     - +26.9
+   * - ``axil_*`` inputs
+     - ``cfg_clk``
+     - 980
+     - +480.6
+     - +21.8
+   * - ``axil_*`` outputs, ``irq``
+     - ``cfg_clk``
+     - 980
+     - +300.1
+     - +33.5
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 300
+     - +16.9
+     - +18.6
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 300
+     - +40.5
+     - +27.4
+   * - ``bist_mode``
+     - ``core_clk``
+     - 300
+     - +398.8
+     - +14.3
+   * - ``bist_done``, ``bist_fail``
+     - ``core_clk``
+     - 300
+     - +381.5
+     - +79.2
+
+Ingress hold has 0.2 ps to spare at FF, so the parser's data must not change
+before the block's mean ``core_clk`` register edge. ``scan_in`` and
+``scan_out`` have 2 ns each way in shift mode. ``scan_en`` and ``test_mode``
+are constant in each mode and are not timed.
+
+The Liberty models (``mcv_ss.lib`` at 0.63 V and 100 C, ``mcv_ff.lib`` at
+0.77 V and 0 C) describe the block in func mode from its pins. They are used
+as follows:
+
+#. Every arc counts from the clock pin and includes the block's own clock
+   tree. The tree's shortest and longest paths are given on each clock pin as
+   ``min_clock_tree_path`` and ``max_clock_tree_path`` (``core_clk`` 234.8 to
+   363.1 ps at SS and 144.0 to 224.1 ps at FF, rising). The chip's tree
+   treats each clock pin as a sink with the mean insertion from the pin
+   given above, so the block's registers and their neighbours see one edge.
+   The budgets then apply as the block was closed against them.
+#. The models carry no input driver, because a driving cell in the
+   constraints would be counted into every arc. The chip times its own
+   drivers and loads.
+#. The models carry no OCV derate. At SS the derated path from ``core_clk``
+   to ``egr_valid`` is 573.8 ps and the same path without derate 546.5 ps,
+   against the model's 544.2 to 549.0 ps between 2.9 and 5.8 fF. The
+   chip applies its own 5% to them, as the block's sign-off does, and 10%
+   where an arc ends at an SRAM pin (``cfg_rst_n`` reaches the enables of the
+   range tables).
+#. ``test_mode`` and ``scan_en`` are held at 0 in the models, so shift and
+   capture are timed with the block's own SDC of that mode or with its
+   netlist and parasitics.
+#. The models give the setup and hold of each input as one value,
+   independent of the input slew. Hold across the boundary is therefore best
+   checked flat, with the block's netlist and SPEF.
+
+The SDC views give each mode at each corner as the tool wrote it from the
+committed constraints on the routed database, with propagated clocks. Each
+external delay names its reference register with ``-reference_pin``, picked
+at that corner as the register nearest the mean arrival (at SS in func mode
+``u_utf8.state[28]_reg/CLK`` for ``core_clk`` and ``command_wdata[40]_reg/CLK``
+for ``cfg_clk``). Read back on the hand-off database and SPEF, the func and
+bist views give the sign-off figures of r07 (setup +7.7 ps at SS, hold -3.4
+ps at FF). In shift mode OpenSTA passes no rising edge through a clock gate
+whose test enable is held at 1, so it leaves the paths of the registers
+behind the gates untimed (11,085 unconstrained endpoints with the shift view
+at SS). Sign-off times them, and gives 17.4 ps of hold at SS in shift against
+43.8 ps in OpenSTA with the shift view.
+
+Scan
+----
+
+The block is full scan with 16 chains of ``SDFH`` flip-flops, 6,442 in all,
+shifting at 100 MHz with both clocks at 10 ns and on the same edges.
+``scan_en`` high makes every flip-flop take its scan input and opens the test
+enable of every clock gate. ``test_mode`` high disables every SRAM and
+bypasses its read data, so the registers after a macro capture values that
+scan controls. Both are constant within a mode.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+   * - func, bist
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+   * - capture
+     - 1
+     - 0
+
+Chains 0 to 9 hold 403 flip-flops and chains 10 to 15 hold 402. Chain 0
+holds the 370 ``cfg_clk`` registers of the register block and then 33
+``core_clk`` registers beside them, behind the lockup latch
+``scan_lockup_0`` (``DLLx1_ASAP7_75t_L`` on ``cfg_clk``). The latch is
+transparent while ``cfg_clk`` is low, so a ``core_clk`` register clocked late
+still takes the value from before the ``cfg_clk`` edge. It adds no stage.
+The other chains hold ``core_clk`` registers only. They cut the block into
+three bands from south to north, each cut into five chains from west to east,
+and each chain runs east and west in turn through strips about 4 um high.
+
+.. list-table:: Chains (r07)
+   :header-rows: 1
+
+   * - chains
+     - band (y, um)
+     - x extent, west to east (um)
+   * - 0
+     - 42 to 124
+     - 65 to 175, around the register block
+   * - 1 to 5
+     - 6 to 52
+     - 1 to 51, 51 to 70, 70 to 119, 119 to 177, 176 to 185
+   * - 6 to 10
+     - 52 to 81
+     - 2 to 33, 33 to 62, 62 to 89, 90 to 162, 162 to 184
+   * - 11 to 15
+     - 81 to 119
+     - 1 to 50, 51 to 113, 113 to 138, 138 to 171, 171 to 184
+
+The scan stage writes the order of every chain, register by register with
+its clock and cell, to ``reports/scan_chains.txt`` in the build folder,
+which is the chain order for pattern generation. Every ``SDFH`` flip-flop holds the
+inverse of its scan input at ``QN``, so data inverts at each stage and
+``scan_out`` shows the inverse of the last stage. In r07 the project's scan
+shift simulation of the final netlist shifted through all 16 chains (806
+shifts) and found every bit at ``scan_out`` and in every cell as the report
+gives it.
+
+Memory BIST
+-----------
+
+The test controller raises ``bist_mode`` with the functional clocks running.
+The rise clears ``CONTROL.check_en`` and disarms every context.
+Chunks already in the pipeline leave before the first BIST access, and later
+chunks pass with the "not checked" verdict, so traffic may go on throughout.
+BIST runs March C- with a solid and then a checkerboard background on three
+groups of macros in turn: the four descriptor banks, then the mask and range
+tables, then the four presence macros. Its operations take 12,800 cycles,
+and ``bist_done`` rises within 16,384 core cycles of the rise of ``bist_mode``,
+with ``bist_fail`` beside it. Both are held until ``bist_mode`` falls.
+``BIST_STATUS`` keeps the done bit and one fail bit for each macro until the
+next BIST start or ``core_rst_n``. The controller lowers ``bist_mode`` after
+reading the result. BIST overwrites the tables, so software must load them
+again and set ``CONTROL.check_en``. A fall of ``bist_mode`` before the end
+stops the test.
+
+.. list-table:: BIST results (r07)
+   :header-rows: 1
+
+   * - result
+     - figure
+   * - sign-off's gate-level simulation of the final netlist, bench test
+       ``bist``, without delays
+     - passes, from three random initial states and from all ones, with
+       four BIST runs in each, every one ending with ``bist_fail`` low
+   * - the project's own gate-level BIST run on the final netlist of r07,
+       without delays
+     - ``bist_done`` 12,805 cycles after the rise of ``bist_mode``, with
+       ``bist_fail`` low
+   * - the same with a stuck read-data bit forced on ``u_range_a``
+     - ``bist_fail`` high and ``BIST_STATUS`` 0x00010020, the fail bit of
+       ``range_a`` alone
+   * - BIST power, cells and SRAMs over the heaviest 256 cycles
+     - 62.1% of full load
+
+Power
+-----
+
+Power is measured at TT (0.7 V, 25 C) on the final routed netlist with
+extracted parasitics and the activity of the bench's workload, quarter-load,
+idle and BIST runs. Standard-cell power includes the clock gates and the
+clock tree. SRAM power is an estimate, the specification's figure for each
+macro scaled by its access rate.
+
+.. list-table:: Power by workload (r07)
+   :header-rows: 1
+
+   * - workload
+     - standard cells (mW)
+     - SRAMs, estimate (mW)
+     - ratio
+     - limit
+   * - full load
+     - 23.77
+     - 9.92
+     - reference
+     - 
+   * - quarter load
+     - 8.12
+     - not reported
+     - 34.2% of full-load cells
+     - 40%
+   * - idle
+     - 2.35
+     - not reported
+     - 9.9% of full-load cells
+     - 15%
+   * - BIST
+     - 7.12
+     - 13.80 (heaviest 256 cycles)
+     - 62.1% of full load with SRAMs
+     - 100%
+
+Full load is thus about 34 mW. Sign-off's own power figure for the workload
+is 57.7 mW, because it takes the kit SRAM Liberty's power (46.9 mW) rather
+than the estimate.
+
+Power grid, bumps and IR drop
+-----------------------------
+
+The block feeds its grid only from the chip's bump array above it, at 50 um
+pitch with VDD and VSS on alternating sites. Until the chip fixes
+the block's position the analysis takes the array with its first site 25 um
+from the lower-left die corner in both directions, and VDD on the sites whose
+row and column indices add to an even number. The outline then holds 12
+sites, 6 for each rail.
+
+.. list-table:: Bump sites over the block (um from the die origin)
+   :header-rows: 1
+
+   * - y
+     - x = 25
+     - x = 75
+     - x = 125
+     - x = 175
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Each bump is taken as a 16 um pad on the M9 straps. The grid has M1 and M2
+rails, M5 and M6 straps at 5.4 um pitch, M7 straps, and M8 (horizontal) and
+M9 (vertical) straps 1.6 um wide at 6.25 um pitch over the whole block, VDD
+and VSS alternating, so that each pad covers two straps of its own net on M9
+and on M8. The LEF gives VDD and VSS as these M9 straps (31 and 30). The
+macros connect to the grid from M4 to M5.
+
+The block's own static drop, from the bumps to its cells, must stay within
+3% of the supply on each rail at 1.25 times full-load power, which is 2.4%
+(16.8 mV at 0.7 V) at full load. That is the block's share of the chip's IR
+budget. The drops of the package, the bumps and the chip's distribution
+above them add to it, so the chip's own share, from the package to the
+bumps, must stay within the chip's limit less these 3%. In r07 sign-off measured 1.85% on VDD and 2.00% on VSS (14.0 mV), fed at
+the bump pads, at the workload's power as sign-off takes it (57.7 mW, with
+the kit SRAM Liberty's figure), so the drop is pessimistic. The analysis is repeated when the chip fixes the block's
+position.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database into ``views/`` of
+the build folder, and ``make check-views`` reads the LEF and both Liberty
+models back and holds them to the interface's port table and to the
+specification's outline and pin edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
      - contents
-   * - GDS
-     - the routed layout
-   * - LEF
-     - abstract with the pins on their edges, obstructions on M1 to M7, and
-       the M8 and M9 grid
-   * - Liberty
-     - timing model, one file for each corner (SS, TT, FF), without the
-       driver of the clock ports
-   * - netlist
-     - gate-level Verilog with scan chains stitched
-   * - SPEF
-     - extracted parasitics, one file for each corner
-   * - SDC
-     - constraints by mode (func, bist, shift, capture)
+   * - ``mcv.gds``
+     - the routed layout with the kit's cells, in which the SRAM macros are
+       empty cells, because the kit's memory models have no layout
+   * - ``mcv.lef``
+     - abstract, 187.326 by 125.28 um, with the signal pins on their edges,
+       VDD and VSS on the M9 straps, and obstructions over the used layers
+   * - ``mcv_ss.lib``, ``mcv_ff.lib``
+     - timing models at SS and FF, written one corner a session, with VDD
+       and VSS as supply pins
+   * - ``mcv.v``
+     - gate-level netlist with the scan chains stitched, without fill, taps
+       and supply pins, for simulation and timing
+   * - ``mcv_physical.v``
+     - the same with every fill cell and tap and the VDD and VSS connections
+   * - ``mcv.spef``
+     - extracted parasitics, one file for both corners, because the kit has
+       one set of extraction rules
+   * - ``mcv_MODE_CORNER.sdc``
+     - constraints of each mode (func, bist, shift, capture) at SS and FF,
+       with propagated clocks
+   * - ``mcv.odb``
+     - the routed OpenROAD database
 
 With them come power and IR reports for the idle, quarter-load and full-load
 workloads with their activity. SRAM figures in these reports rest on the
 kit's abstract memory models and are estimates.
+
+Open items
+----------
+
+The block is not signed off. Sign-off of r07 gives SIGNOFF OPEN with these
+three misses, each of which stands with its figure in the pending list of the
+sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (r07)
+   * - hold at FF
+     - -3.4 ps on one endpoint, ``command_wdata[110]_reg`` (``cfg_clk``) to
+       ``u_range_a`` write data, in every mode
+   * - slew
+     - 41 to 45 data pins over Liberty's 320 ps, worst 510 ps at SS on
+       ``rank_data[1209]_reg/D``
+   * - port registers of ``core_clk``
+     - 4 of 1,463 outside the 44.45 ps window at SS, the farthest 49.9 ps
+       from the mean (31.4 ps at FF, within the window at TT)
+
+The following are also open:
+
+- DRC was run on sign-off's sample of 50 of the die's 247 windows, and LVS
+  traced the layout's metal to the cells' pins, with the SRAMs as black boxes
+  taken as their LEF pins, because the kit has no LVS deck.
+- Every path that touches an SRAM is timed with the kit's typical-only SRAM
+  views and 10% derate, and every SRAM power figure is an estimate.
+- The IR analysis assumes the bump array position above, which the chip has
+  not fixed.
+- A failing macro has been simulated only without delays, in the
+  project's own gate-level run (run record "Memory BIST on the final
+  netlist"). The sign-off's bench has no run with a failing macro.
+- The Liberty models cover func mode only (see `Timing at the boundary`_).

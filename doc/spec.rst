@@ -537,6 +537,18 @@ command from the register block to the core side, and its completion, is a
 level held until it is acknowledged. ``CONTROL`` and ``IRQ_ENABLE`` are read
 by the core side as levels.
 
+The SRAM clock pins hang on leaves of the ungated ``core_clk`` tree and
+arrive ahead of the gated registers on purpose, and the clock-tree stage
+delays a pin whose late arrival leads the register mean by more than 45 ps.
+In the routed database of run r07 at SS, ``core_clk`` has 103.1 ps of skew
+among its 6,072 registers (clock gates and SRAMs apart) about a mean
+insertion of 326.6 ps, and no SRAM pin's late arrival leads that mean by more
+than 43.2 ps. Measured midway between early and late, as the registers are,
+the 15 SRAM clock pins lead the mean by 5.4 to 60.4 ps, and with them
+included the skew is 118.5 ps, of which 15.5 ps is the SRAM clock offset.
+``cfg_clk`` clocks no SRAM, and its 71.5 ps is skew among its 371 registers
+alone.
+
 .. _spec-resets:
 
 Resets

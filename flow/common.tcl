@@ -1,4 +1,5 @@
 set platform $::env(PLATFORM_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
 set build $::env(BUILD_DIR)
 set reports $build/reports
 
@@ -36,6 +37,8 @@ proc set_flow_dont_use {} {
 proc set_flow_rc {} {
   global platform
   source $platform/setRC.tcl
+  # signal wires per layer as extraction gave them on a routed database
+  source $::flow_dir/layer_rc.tcl
   # the kit gives the top layers no resistance, which stops the drop analysis
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1

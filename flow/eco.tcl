@@ -1,18 +1,22 @@
-# Timing ECO on the routed database, on parasitics extracted from it
-# (flow/extract.tcl), then fill. Setup is repaired at SS and hold at FF.
-# Cells that the repair leaves alone are locked while the new and resized
-# ones are legalised, and the block is routed again from its guides.
+# One round of the timing ECO on a routed database, on parasitics extracted
+# from it (flow/extract.tcl). Setup is repaired at SS and hold at FF. Cells
+# that the repair leaves alone are locked while the new and resized ones are
+# legalised, and the nets whose pins changed lose their wires, for
+# flow/eco_route.tcl. A round with nothing to repair, or one that did not
+# improve on the round before, writes a stop file instead.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build/route.odb
+set round $::env(ECO_ROUND)
+set previous eco_[expr {$round - 1}]
+read_db $build/$previous.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc constraints/mcv_flow.sdc
 set_flow_rc
 set_clock_rc
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/$previous.spef
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,36 +26,94 @@ proc centre {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# The database may already hold fill (a routed database of an earlier flow)
-remove_fillers
+report_figures eco_${round}_before
+set setup [expr {[worst_slack slow max] * 1e12}]
+set hold [expr {[worst_slack fast min] * 1e12}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
-report_figures eco_before
-set setup_before [worst_slack slow max]
-set hold_before [worst_slack fast min]
-set log [open $reports/eco.txt w]
-puts $log [format "before: setup worst %.1f ps (slow), hold worst %.1f ps (fast)" \
-  [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
-
-# wires of a signal net, gone so that the router routes it again
-proc destroy_wire {net} {
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy [$net getWire]
-  return 1
+# A leaf net whose register clock pins reach over 50 ps of slew at SS is
+# split, since sign-off allows 60 ps at TT: a buffer at the centroid takes
+# its other registers, and port registers stay on the leaf driver, whose
+# load falls. Sign-off also counts the registers that drive clock gate
+# enables at the ports. A buffer ahead of four such registers put them
+# outside the port window at SS in r07.
+set at_ports {}
+foreach register [port_registers] {
+  dict set at_ports $register/CLK 1
 }
-
-# Register clock pins over 50 ps of slew at SS get a buffer of their own at
-# their centroid, since sign-off allows 60 ps at TT and estimated wires gave
-# routed leaf nets up to 40 ps more than placement showed (r05).
-set slow_clocks {}
-set clock_buffer_sites {}
+foreach pin [get_fanin -to [get_pins -hierarchical */ENA] -startpoints_only -flat] {
+  set name [get_full_name $pin]
+  if {[string first / $name] > 0} {
+    dict set at_ports [string range $name 0 [string last / $name]-1]/CLK 1
+  }
+}
+set slow_nets {}
 foreach entry [register_clock_slews] {
   lassign $entry slew name pin
   if {$slew > 50.0} {
-    dict lappend slow_clocks [get_full_name [get_nets -of_objects $pin]] $pin
+    set net [get_nets -of_objects $pin]
+    dict set slow_nets [get_full_name $net] $net
   }
 }
+set slow_clocks {}
+dict for {name net} $slow_nets {
+  set others {}
+  set ports {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set pin_name [get_full_name $pin]
+    if {![regexp {/CLK$} $pin_name] || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[dict exists $at_ports $pin_name]} {
+      lappend ports $pin
+    } else {
+      lappend others $pin
+    }
+  }
+  dict set slow_clocks $name [expr {[llength $others] ? $others : $ports}]
+}
+
+set log [open $reports/eco.txt a]
+puts $log [format "round %d, before: setup worst %.1f ps (slow), hold worst %.1f ps (fast), slew and capacitance violations %d, clock nets to buffer %d" \
+  $round $setup $hold $electrical [dict size $slow_clocks]]
+
+if {[info exists ::env(ECO_REPORT_ONLY)]} {
+  puts $log "after round [expr {$round - 1}]: figures above"
+  close $log
+  exit
+}
+
+# stop when nothing is left, or when the last round gained nothing
+set score [list $electrical [expr {min(0.0, $setup) + min(0.0, $hold)}]]
+set stop ""
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [dict size $slow_clocks] == 0} {
+  set stop "nothing left to repair"
+} elseif {$round > 1} {
+  lassign [read [set in [open $build/eco_score.txt]]] last_electrical last_negative
+  close $in
+  if {$electrical > $last_electrical || ($electrical == $last_electrical && [lindex $score 1] <= $last_negative + 0.5)} {
+    set stop "no gain on round [expr {$round - 1}]"
+  }
+}
+set out [open $build/eco_score.txt w]
+puts $out $score
+close $out
+if {$stop ne ""} {
+  puts $log "round $round: stop, $stop"
+  close $log
+  set out [open $build/eco_${round}.stop w]
+  puts $out $stop
+  close $out
+  exit
+}
+
+set unchanged {}
+foreach inst [$block getInsts] {
+  dict set unchanged [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 dict for {net pins} $slow_clocks {
   set x 0.0
   set y 0.0
@@ -60,85 +122,54 @@ dict for {net pins} $slow_clocks {
     set x [expr {$x + $pin_x / [llength $pins]}]
     set y [expr {$y + $pin_y / [llength $pins]}]
   }
-  dict set clock_buffer_sites $net [list $x $y]
-  puts $log [format "clock net %s: %d register clock pins over 50 ps, buffered at (%.1f, %.1f)" $net [llength $pins] $x $y]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_slew_buffer -net_name clock_slew_net
+  puts $log [format "clock net %s: %d register clock pins moved to a buffer at (%.1f, %.1f)" $net [llength $pins] $x $y]
 }
-set clock_edits [dict size $slow_clocks]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10 -cap_margin 10
 
-# slew and capacitance over Liberty's limits also call for the ECO
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts $log "slew and capacitance violations before: $electrical"
-if {$setup_before < 0 || $hold_before < 0 || $electrical > 0 || $clock_edits > 0} {
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    dict set unchanged [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
-  global_route -start_incremental
-  dict for {net pins} $slow_clocks {
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [dict get $clock_buffer_sites $net] \
-      -buffer_name clock_slew_buffer -net_name clock_slew_net
-  }
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin 5
-
-  # only new and resized cells move in legalisation
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-  # On a routed database the router works out pin access around the old
-  # wires, and in tests on r05 it lost the access points of pins on nets that
-  # the ECO never touched (DRT-1231), again after their wires were cleared.
-  # So every signal net loses its wires and is routed again from the
-  # global-route guides, as in the route stage.
-  set cleared 0
-  foreach net [$block getNets] {
-    incr cleared [destroy_wire $net]
-  }
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      incr changed
-    }
-  }
-  puts $log "new, resized or moved cells: $changed, nets routed again: $cleared"
-  set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-  if {[check_antennas -report_file $reports/eco_antennas.txt]} {
-    repair_antennas -jumper_only
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-    if {[check_antennas -report_file $reports/eco_antennas.txt]} {
-      error "antenna violations remain after the ECO"
-    }
-  }
-  set markers [regexp -all -line {^\s*violation type} [read [set drc [open $reports/eco_drc.rpt]]]]
-  close $drc
-  puts $log "router violations after the ECO: $markers"
-} else {
-  puts $log "no ECO: both corners meet timing"
 }
+global_route -start_incremental
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
+
+# nets on new, resized or moved cells are routed again
+set changed {}
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+set cleared 0
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts $log "round $round: new, resized or moved cells [llength $changed], their nets [dict size $nets], wires cleared $cleared"
 close $log
-
-# Fill every row around the taps, with no decap whose metal could meet a
-# wire. Rows beside SLVT cells need fill of their own implant.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-write_db $build/eco.odb
+write_db $build/eco_${round}_placed.odb

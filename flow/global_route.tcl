@@ -16,17 +16,39 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
 
-# Repair on global-route wires, each move rerouted at once. Detailed routing
-# and extraction cost the worst setup path 34 ps and hold 11 ps in r05, so
-# repair aims 25 ps above zero for setup and 20 ps for hold.
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 25 -repair_tns 100
-repair_timing -hold -hold_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-estimate_parasitics -global_routing
+# Repair margins come from the correlation of these estimates, with the
+# layer RC of flow/layer_rc.tcl, against the extraction of a routed database
+# (runs/r08): the estimate was optimistic by up to 35 ps of setup slack (95th
+# percentile) and 13 ps of hold slack, and routed slew reached 1.37 times
+# the estimate on the worst pins. Hold buffers and legalisation can undo
+# earlier repairs, so repair runs in rounds, each ending on legal cells and
+# rerouted nets, until a round leaves nothing within the margins.
+set setup_margin 35
+set hold_margin 15
+set slew_margin 27
+set log [open $reports/route_global_repair.txt w]
+for {set round 1} {$round <= 4} {incr round} {
+  repair_design -slew_margin $slew_margin -cap_margin 20
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  repair_design -slew_margin $slew_margin -cap_margin 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+
+  set setup [expr {[worst_slack slow max] * 1e12}]
+  set hold [expr {[worst_slack fast min] * 1e12}]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts $log [format "round %d: setup worst %.1f ps (slow), hold worst %.1f ps (fast), slew and capacitance violations %d" \
+    $round $setup $hold $electrical]
+  flush $log
+  if {$setup >= $setup_margin - 5.0 && $hold >= $hold_margin - 5.0 && $electrical == 0} {
+    break
+  }
+}
+close $log
 report_figures route_global
 write_db $build/route_global.odb

@@ -1,0 +1,58 @@
+#!/bin/bash
+# Timing ECO rounds on the routed database: extract, repair, route the
+# changed nets, until a round finds nothing to repair or gains nothing.
+set -euo pipefail
+
+openroad="openroad -no_init -no_splash -exit -threads $THREADS"
+build=$BUILD_DIR
+reports=$build/reports
+rounds=${ECO_ROUNDS:-3}
+
+rm -f "$build"/eco_*.odb "$build"/eco_*.spef "$build"/eco_*.stop "$build"/eco_*_clear.txt \
+  "$build"/eco_score.txt "$reports"/eco.txt
+cp "$build/route.odb" "$build/eco_0.odb"
+
+last=0
+for round in $(seq 1 "$rounds"); do
+  EXTRACT_STAGE=eco_$((round - 1)) $openroad flow/extract.tcl > "$reports/eco_${round}_extract.log" 2>&1
+  ECO_ROUND=$round $openroad flow/eco.tcl > "$reports/eco_${round}_repair.log" 2>&1
+  if [ -f "$build/eco_${round}.stop" ]; then
+    break
+  fi
+
+  # The router can lose the access points of pins on nets that the ECO
+  # never touched (DRT-1231, r05 to r07). Those instances' nets lose their
+  # wires too and the round is routed again; after three tries every net
+  # is routed again from its guides.
+  routed=0
+  for attempt in 1 2 3; do
+    log=$reports/eco_${round}_route_${attempt}.log
+    if ECO_ROUND=$round $openroad flow/eco_route.tcl > "$log" 2>&1; then
+      routed=1
+      break
+    fi
+    pins=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log")
+    if [ -z "$pins" ]; then
+      tail -n 20 "$log"
+      echo "eco: round $round routing failed, see $log" >&2
+      exit 1
+    fi
+    for pin in $pins; do
+      echo "${pin%/*}" >> "$build/eco_${round}_clear.txt"
+    done
+    echo "eco: round $round try $attempt lost pin access on:" $pins >> "$reports/eco.txt"
+  done
+  if [ "$routed" = 0 ]; then
+    echo "eco: round $round routes every net again from its guides" >> "$reports/eco.txt"
+    ECO_ROUND=$round ECO_CLEAR_ALL=1 $openroad flow/eco_route.tcl > "$reports/eco_${round}_route_all.log" 2>&1
+  fi
+  last=$round
+done
+
+# figures of the last round's routing when no later round read them
+if [ ! -f "$build/eco_$((last + 1)).stop" ]; then
+  EXTRACT_STAGE=eco_$last $openroad flow/extract.tcl > "$reports/eco_final_extract.log" 2>&1
+  ECO_ROUND=$((last + 1)) ECO_REPORT_ONLY=1 $openroad flow/eco.tcl > "$reports/eco_final_report.log" 2>&1
+fi
+ECO_LAST=$last $openroad flow/eco_fill.tcl > "$reports/eco_fill.log" 2>&1
+echo "eco: final database from round $last" >> "$reports/eco.txt"
