@@ -122,7 +122,11 @@ signoff: views
 	scripts/reset_4state.sh $(BUILD_DIR)/final.v || failed="$$failed reset_4state"; \
 	scripts/scan_shift.sh $(BUILD_DIR)/final.v || failed="$$failed scan_shift"; \
 	python3 scripts/power_ratios.py || failed="$$failed power_ratios"; \
+	$(OPENROAD) scripts/ir_workloads.tcl || failed="$$failed ir_workloads"; \
 	python3 scripts/design_figures.py || failed="$$failed design_figures"; \
+	$(OPENROAD) scripts/clock_skew.tcl || failed="$$failed clock_skew"; \
+	VIEWS_DIR=$(BUILD_DIR)/views $(OPENROAD) scripts/check_views.tcl || failed="$$failed check_views"; \
+	scripts/bist_gate.sh || failed="$$failed bist_gate"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -875,8 +875,9 @@ no taps, and keep a halo of 2 um.
      - 337
      - M4, M6
    * - north
-     - ``core_clk`` and ``cfg_clk`` at the centre, resets, ``axil_*``,
-       ``irq``
+     - ``core_clk``, ``cfg_clk`` and the resets between the descriptor
+       banks and the mask table, ``axil_*`` and ``irq`` east of the
+       presence macros
      - 111
      - M5, M7
    * - south

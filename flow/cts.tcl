@@ -138,6 +138,50 @@ foreach cell [get_cells -filter "ref_name =~ fake*"] {
   }
 }
 
+# Port registers must arrive within 5% of the period (44.45 ps) of the
+# register mean at every corner. The tree left whole leaves of them early
+# (the 32 egress keep registers 50 ps ahead at SS in r08), so port registers
+# more than 30 ps ahead of the mean get a delay buffer of their own per leaf,
+# one at a time, at most three.
+proc early_port_pins {window} {
+  set arrivals [dict get [register_arrivals] core_clk slow]
+  set average [mean [dict values $arrivals]]
+  set clock_pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+  set leaves {}
+  foreach register [port_registers] {
+    if {[dict exists $arrivals $register/CLK] && [dict get $arrivals $register/CLK] < $average - $window} {
+      set pin [dict get $clock_pins $register/CLK]
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $leaves
+}
+set port_delays 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set leaves [early_port_pins 30.0]
+  if {![dict size $leaves]} {
+    break
+  }
+  dict for {net pins} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [centre [sta::sta_to_db_pin $pin]] pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $pins]}]
+      set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name port_clk_delay -net_name port_clk_delay_net
+    incr port_delays
+  }
+  estimate_parasitics -placement
+}
+puts [format "cts: %d delay buffers ahead of early port registers, %d leaves still early" \
+  $port_delays [dict size [early_port_pins 30.0]]]
+
 # port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1
 read_sdc constraints/mcv_flow.sdc
