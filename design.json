@@ -48,6 +48,7 @@
   "bench": {
     "top": "mcv_tb",
     "files": [
+      "tb/mcv_fault_pkg.sv",
       "tb/mcv_tb.sv"
     ],
     "inc": [],
@@ -66,7 +67,8 @@
       "+test=reset_both",
       "+test=bist",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=memory_fault"
     ]
   },
   "spec": "doc/spec.rst",

@@ -78,7 +78,7 @@ simulation, which runs on a flattened netlist, cannot build it:
 The netlists of the gate simulation hold none of those names either. The
 register interface only clears a counter, and nothing at the ports can corrupt
 a macro's read data in BIST mode, so no bench run can reach these paths within
-the bench's time. The bench stays at its eleven runs, and the draws on it
+the bench's time. The bench stayed at its eleven runs, and the draws on it
 (``signoff run --only lock,design,bench,coverage,mutants``) gave:
 
 .. list-table::
@@ -108,3 +108,107 @@ which captures again first, so no port shows it.
 Not run: ``make bist-gate`` itself, which rebuilds through the finish stage,
 and the script on a fresh ``build/mcv/final.v``. The BIST lines above carry no
 timing, and BIST mode timing is left to the sign-off.
+
+Memory faults in the bench
+--------------------------
+
+The three SRAM models in ``sim/`` now take a stuck read-data bit from the
+testbench package ``mcv_fault_pkg``: an enable, the macro (numbered as the
+fail bits of ``BIST_STATUS``), the bit and its value. Each model finds its own
+number from its instance path once at time 0, so the same model serves the
+RTL and both netlists. With the enable low they behave as before, with the
+same pins and one-cycle read. The sign-off now uses them for all three macro
+types. For the two fakeram types it used the kit's model with corrected writes
+until now, which differs from these only in clearing the whole array on an
+unknown address or write enable, a case that two-state Verilator never has.
+The models include the package themselves, because ``scan_shift.sh``,
+``reset_4state.sh``, ``bist_gate.sh`` and the power script compile
+``sim/*.v`` without listing it.
+
+The twelfth bench run, ``+test=memory_fault``, loads no table and sends no
+chunk. It runs BIST four times through ``bist_mode`` and the registers, with
+the faults below, and checks ``bist_done`` within 16,384 cycles, ``bist_fail``,
+``STATUS``, the exact fail bits in ``BIST_STATUS``, that both outputs hold
+until ``bist_mode`` falls and then fall, and that ``BIST_STATUS`` keeps its
+value after the fall and clears at the next BIST start. On the RTL it took
+0.9 s of the bench's 4.8 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST group
+     - fault
+     - ``BIST_STATUS``
+   * - 1, descriptor banks
+     - bank 1, bit 5 stuck at 1
+     - ``00010002``
+   * - 2, mask and range tables
+     - ``range_b``, bit 36 stuck at 0
+     - ``00010040``
+   * - 3, presence stack
+     - ``presence_even``, bit 63 stuck at 1
+     - ``00010080``
+   * - none
+     - no fault
+     - ``00010000``
+
+Every BIST ended 12,805 cycles after the rise of ``bist_mode``. The draws, on
+the working tree at commit 8fbac54 with these changes, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - eleven runs
+     - twelve runs
+   * - default
+     - 30 of 30, control 20 of 20, pass
+     - 30 of 30, control 20 of 20, pass
+   * - ``--seed 4``
+     - 25 of 30, control 20 of 20, fail
+     - 28 of 30, control 20 of 20, pass
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 169 s
+   PASS  coverage     3 of 3 items passed, 170 s
+   PASS  mutants      2 of 2 items passed, 233 s
+           note: survivor 10 (all): rtl/mcv_table_seq.sv:109: the value after 'ack_q <= 1'b1;' stuck at 1 in 'end else if (access) begin', in the logic of u_table_seq.capture_q
+           note: survivor 11 (all): rtl/mcv_counters.sv:57: bit 24 of 'value + {31'b0, ~saturated}' stuck at 0 in 'value <= '0;', in the logic of u_counters.g_counter[3].value (Yosys's $mux, pin A, bit 24 of 32)
+
+The memory fault run catches the OR of the ``presence_even`` fail bit into
+``bist_fail``, the compare enable of ``presence_even`` and bit 36 of the
+``range_b`` comparison. The capture flag of the table sequencer and bit 24 of
+the UTF-8 counter still survive, for the reasons given above. Coverage is 664
+of 664 lines and 263 of 266 branches in both runs.
+
+The gate simulation (``signoff run --only gatesim``) was run on the r07
+synthesized netlist and final database, and passed 24 of 24 items, every run
+from three random starts and from all ones. Its first attempt failed on
+``memory_fault`` alone, because the sign-off's flattening prefixes each macro
+instance (``u_g_desc[0].u_desc.u_macro``) and the package then matched no
+macro:
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed, 262 s
+           fail synth/test=memory_fault: fails from seed1, seed2, seed3, ones: BENCH FAIL: too many mismatches (cycle 27625, 8 mismatches), after: BIST done at cycle 14605, fail 0
+           fail final/test=memory_fault: fails from seed1, seed2, seed3, ones: BENCH FAIL: too many mismatches (cycle 27625, 8 mismatches), after: BIST done at cycle 14605, fail 0
+
+The package now matches the name without its leading separator. After the
+change, ``scan_shift.sh``, ``reset_4state.sh`` and ``bist_gate.sh`` passed on
+the r07 ``final.v`` as before. A copy of ``tests/bist_gate_tb.v`` that set the
+fault through the package instead of a force gave ``BIST_STATUS 00010020`` for
+``range_a`` bit 100 and ``00010080`` for ``presence_even`` bit 63 on that
+netlist in Icarus.
+
+The new checks were seen to fail in two scratch copies of the testbench. With
+the ``range_b`` fault sent to ``presence_even`` while ``range_b`` was
+expected, the run ended ``BENCH FAIL: mismatches seen`` on ``BIST_STATUS reads
+00010080, expected fail bits 040``. With the enable left low, it ended
+``BENCH FAIL: too many mismatches`` from ``bist_fail 0, expected 1``.
+
+Not run: the power script on the changed models (only a Verilator lint of its
+source list), ``make bist-gate``, the gate simulation on a fresh build, and
+the sign-off's macros check, which compares each model's pins with its LEF
+and Liberty.

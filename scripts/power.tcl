@@ -11,9 +11,50 @@ if {$::env(POWER_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# one report per traced window
+# connections of every cell, for the split by unit
+set cells [get_cells *]
+set stream [open $::env(POWER_DIR)/cells.txt w]
+foreach cell $cells {
+  set outputs {}
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      lappend outputs [get_full_name $net]
+    } else {
+      lappend inputs [get_full_name $net]
+    }
+  }
+  if {[llength $outputs] + [llength $inputs] == 0} {
+    continue
+  }
+  set outputs [expr {[llength $outputs] ? [join $outputs ,] : "-"}]
+  set inputs [expr {[llength $inputs] ? [join $inputs ,] : "-"}]
+  puts $stream "[get_full_name $cell] [get_property $cell ref_name] $outputs $inputs"
+}
+close $stream
+
+# odb escapes the brackets in net names, the netlist does not
+set stream [open $::env(POWER_DIR)/clock_nets.txt w]
+foreach net [sta::find_all_clk_nets] {
+  puts $stream [string map {\\ {}} [$net getName]]
+}
+close $stream
+
+# one set of reports per traced window
 foreach {run trace} $::env(POWER_TRACES) {
   read_vcd -scope power_window/tb/dut $trace
   report_activity_annotation > $::env(POWER_DIR)/$run.annotation.txt
   report_power -digits 6 -format json > $::env(POWER_DIR)/$run.power.json
+  set stream [open $::env(POWER_DIR)/$run.instances.txt w]
+  foreach cell $cells {
+    lassign [sta::instance_power $cell [sta::cmd_scene]] internal switching leakage
+    if {$internal + $switching + $leakage > 0.0} {
+      puts $stream [format "%s %.6e %.6e %.6e" [get_full_name $cell] $internal $switching $leakage]
+    }
+  }
+  close $stream
 }

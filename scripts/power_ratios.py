@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the idle and quarter loads against full load, from gate-level activity.
+"""Standard-cell power of the idle and quarter loads against full load, from gate-level activity,
+split by cell class and by unit, with the SRAM estimates and the idle rule for SRAM enables.
 
-Usage: python3 scripts/power_ratios.py [--odb DATABASE] [--spef SPEF] [--activity-only]
+Usage: python3 scripts/power_ratios.py [--odb DATABASE] [--spef SPEF] [--activity-only] [--idle-trace TRACE]
 """
 
 import argparse
@@ -12,6 +13,7 @@ import os
 import re
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 BUILD = Path(os.environ.get("BUILD_DIR", "build/mcv"))
@@ -21,6 +23,7 @@ OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4"]
 IDLE_LIMIT = 0.15
 QUARTER_LIMIT = 0.40
 RUNS = ("workload", "quarter", "idle", "bist")
+LOADS = ("workload", "quarter", "idle")
 SEGMENT_CYCLES = 256
 
 # SRAM power for IR in mW, accessed in every cycle and disabled, and the pins
@@ -32,6 +35,21 @@ SRAM_PINS = {
     "fakeram_256x128": ("clk", ("ce_in",)),
     "fakeregfile_128x64": ("rclk", ("ren_in", "wen_in")),
 }
+
+# Units by the first part of a cell's name: the RTL instance, or for a
+# register named after a port of that instance, the port's prefix.
+UNITS = (
+    ("stream ranks", ("u_stream", "u_credit", "rank_", "egr_", "crd_")),
+    ("classifier", ("u_classifier", "desc_", "framing_local_")),
+    ("presence", ("u_presence", "stack_", "mask_", "framing_sequence_", "missing_", "oneof_")),
+    ("enum checker", ("u_enum", "range_", "enum_")),
+    ("UTF-8 checker", ("u_utf8",)),
+    ("counters and registers", ("u_counters", "u_regs", "u_table_seq", "counter_", "irq_", "command_",
+                                "table_", "axil_", "check_", "sequencer_")),
+    ("BIST", ("u_bist", "bist_")),
+    ("SRAM wrappers", ("g_desc", "g_stack", "u_mask", "u_range_a", "u_range_b")),
+)
+CLASSES = ("clock network", "clock gates", "registers", "combinational", "leakage")
 
 
 def fail(text):
@@ -113,9 +131,9 @@ def trace(name, work):
     return vcd, values[start], values[end]
 
 
-def access_rates(vcd, macros):
-    """Share of core cycles in which each macro has a port enabled, sampled at its clock's rising edge,
-    over the whole trace and over each stretch of SEGMENT_CYCLES."""
+def access_counts(vcd, macros):
+    """Core cycles in which each macro has a port enabled, sampled at its clock's rising edge,
+    in stretches of SEGMENT_CYCLES: a list of [cycles, {macro: enabled cycles}]."""
     pins = {}
     scope = []
     with open(vcd) as lines:
@@ -174,9 +192,16 @@ def access_rates(vcd, macros):
 
     if not segments:
         fail(f"{vcd} holds no core clock cycle")
+    return segments
+
+
+def enabled_cycles(segments, macros):
+    return {instance: sum(counts[instance] for _, counts in segments) for instance in macros}
+
+
+def access_rates(segments, macros):
     cycles = sum(length for length, _ in segments)
-    whole = {instance: sum(counts[instance] for _, counts in segments) / cycles for instance in macros}
-    return whole, [{instance: counts[instance] / length for instance in macros} for length, counts in segments]
+    return {instance: count / cycles for instance, count in enabled_cycles(segments, macros).items()}
 
 
 def sram_estimate(rates, macros):
@@ -184,12 +209,109 @@ def sram_estimate(rates, macros):
             for instance, rate in rates.items()}
 
 
+def annotation(path):
+    pins = {}
+    for line in path.read_text().splitlines():
+        if not line.strip():
+            continue
+        match = re.match(r"^(\w+)\s+(\d+)\s*$", line)
+        if not match:
+            fail(f"unparsed line in {path}: {line}")
+        pins[match[1]] = int(match[2])
+    if "vcd" not in pins:
+        fail(f"no activity annotation reported in {path}")
+    unannotated = pins.pop("unannotated", 0)
+    return sum(pins.values()), unannotated
+
+
+def read_cells(work):
+    cells = {}
+    for line in (work / "cells.txt").read_text().splitlines():
+        name, master, outputs, inputs = line.split()
+        cells[name] = (master, [] if outputs == "-" else outputs.split(","), [] if inputs == "-" else inputs.split(","))
+    return cells
+
+
+def cell_class(master, outputs, clock_nets):
+    if master.startswith("ICG"):
+        return "clock gates"
+    if re.match(r"(DFF|SDF|DHL|DLL|ASYNC)", master):
+        return "registers"
+    if outputs and all(net in clock_nets for net in outputs):
+        return "clock network"
+    return "combinational"
+
+
+def unit_by_name(name):
+    head = re.split(r"[.\[]", name)[0]
+    for unit, prefixes in UNITS:
+        if any(head == prefix or (prefix.endswith("_") and head.startswith(prefix)) for prefix in prefixes):
+            return unit
+    return None
+
+
+def assign_units(cells, classes):
+    """A cell without a unit in its name (synthesis logic, repair and clock buffers) takes the unit
+    of the named cells it drives, through other such cells, or else of those that drive it, when
+    they all lie in one unit. Clock buffers left over are the trunk."""
+    drivers, loads = {}, {}
+    for name, (_, outputs, inputs) in cells.items():
+        for net in outputs:
+            drivers.setdefault(net, []).append(name)
+        for net in inputs:
+            loads.setdefault(net, []).append(name)
+    named = {name: unit_by_name(name) for name in cells}
+
+    def reached(name, neighbours, memo):
+        if name not in memo:
+            memo[name] = frozenset()
+            found = set()
+            for other in neighbours(name):
+                found |= {named[other]} if named[other] else reached(other, neighbours, memo)
+            memo[name] = frozenset(found)
+        return memo[name]
+
+    def driven(name):
+        return [load for net in cells[name][1] for load in loads.get(net, ())]
+
+    def driving(name):
+        return [driver for net in cells[name][2] for driver in drivers.get(net, ())]
+
+    sys.setrecursionlimit(100000)
+    forward, backward = {}, {}
+    units, how = {}, {"name": 0, "connection": 0, "clock trunk": 0, "unassigned": 0}
+    for name in classes:
+        if named[name]:
+            units[name] = named[name]
+            how["name"] += 1
+            continue
+        found = reached(name, driven, forward) or reached(name, driving, backward)
+        if len(found) == 1:
+            units[name] = next(iter(found))
+            how["connection"] += 1
+        elif classes[name] == "clock network":
+            units[name] = "clock trunk"
+            how["clock trunk"] += 1
+        else:
+            units[name] = "unassigned"
+            how["unassigned"] += 1
+    return units, how
+
+
+def table(rows, columns, width=10, label=26):
+    lines = [f"{'':<{label}}" + "".join(f"{column:>{width}}" for column in columns)]
+    for name, values in rows:
+        lines.append(f"{name:<{label}}" + "".join(f"{value:>{width}.3f}" for value in values))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", help="database to measure; default final.odb with final.spef, else place.odb")
     parser.add_argument("--spef", help="extracted parasitics; without them, estimated from placement")
     parser.add_argument("--activity-only", action="store_true",
-                        help="stop after the full-load activity and the SRAM estimates, for the IR analysis")
+                        help="stop after the activity of the loads and the SRAM estimates, for the IR analysis")
+    parser.add_argument("--idle-trace", help="count the SRAM enables in this trace of an idle window and stop")
     args = parser.parse_args()
 
     if args.odb is None:
@@ -197,7 +319,7 @@ def main():
         args.odb = str(final if final.exists() else BUILD / "place.odb")
         if final.exists() and final_spef.exists():
             args.spef = str(final_spef)
-    for path in (args.odb, args.spef):
+    for path in (args.odb, args.spef, args.idle_trace):
         if path and not Path(path).is_file():
             fail(f"{path} does not exist")
     stage = Path(args.odb).stem
@@ -205,27 +327,46 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     REPORTS.mkdir(parents=True, exist_ok=True)
 
-    # activity of each run over its window
-    estimates = work / "sram_mw.txt"
-    estimates.unlink(missing_ok=True)
     netlist = export_netlist(args.odb, work)
     macros = macro_instances(netlist)
+
+    # no SRAM may be enabled in an idle cycle
+    if args.idle_trace:
+        enables = enabled_cycles(access_counts(args.idle_trace, macros), macros)
+        for instance in sorted(macros):
+            if enables[instance]:
+                print(f"{instance} enabled in {enables[instance]} cycles")
+        total = sum(enables.values())
+        print(f"POWER FAIL: {total} SRAM enables in {args.idle_trace}" if total
+              else f"POWER PASS: no SRAM enable in {args.idle_trace}")
+        return 1 if total else 0
+
+    # activity of each run over its window
+    estimates = work / "sram_mw.txt"
+    for old in [estimates, *work.glob("sram_mw.*.txt")]:
+        old.unlink(missing_ok=True)
     build_simulator(netlist, work)
-    windows = {name: trace(name, work) for name in (("workload",) if args.activity_only else RUNS)}
+    runs = LOADS if args.activity_only else RUNS
+    windows = {name: trace(name, work) for name in runs}
 
     # SRAM estimates from measured access rates
-    rates, _ = access_rates(windows["workload"][0], macros)
-    sram = sram_estimate(rates, macros)
-    estimates.write_text("".join(f"{instance} {sram[instance]:.4f}\n" for instance in sorted(macros)))
+    segments = {name: access_counts(windows[name][0], macros) for name in runs}
+    rates = {name: access_rates(segments[name], macros) for name in runs}
+    sram = {name: sram_estimate(rates[name], macros) for name in runs}
+    for name in LOADS:
+        (work / f"sram_mw.{name}.txt").write_text(
+            "".join(f"{instance} {sram[name][instance]:.4f}\n" for instance in sorted(macros)))
+    estimates.write_text((work / "sram_mw.workload.txt").read_text())
     if args.activity_only:
-        print(f"full-load activity and SRAM estimates of {args.odb} in {work}")
+        print(f"activity of {', '.join(LOADS)} and SRAM estimates of {args.odb} in {work}")
         return 0
+    idle_enables = enabled_cycles(segments["idle"], macros)
 
     # power of every window in one session
     run(OPENROAD + ["scripts/power.tcl"], work / "power.log",
         tool_env(POWER_DB=args.odb, POWER_SPEF=args.spef or "", POWER_DIR=work,
                  POWER_TRACES=" ".join(f"{name} {windows[name][0]}" for name in RUNS)))
-    cells, liberty_macros, coverage = {}, {}, {}
+    cells, liberty_macros, pins = {}, {}, {}
     for name in RUNS:
         try:
             groups = json.loads((work / f"{name}.power.json").read_text())
@@ -233,60 +374,112 @@ def main():
             liberty_macros[name] = 1e3 * groups["Macro"]["total"]
         except (OSError, ValueError, KeyError) as error:
             fail(f"no power report of the {name} run ({error})")
-        annotation = (work / f"{name}.annotation.txt").read_text()
-        counts = dict(re.findall(r"^(vcd|unannotated)\s+(\d+)", annotation, re.M))
-        if "vcd" not in counts:
-            fail(f"no activity annotation reported for the {name} run")
-        coverage[name] = int(counts["vcd"]) / (int(counts["vcd"]) + int(counts.get("unannotated", 0)))
+        pins[name] = annotation(work / f"{name}.annotation.txt")
+
+    # split by class and by unit
+    every_cell = read_cells(work)
+    netlist_cells = {name: cell for name, cell in every_cell.items() if not cell[0].startswith("fake")}
+    clock_nets = set((work / "clock_nets.txt").read_text().split())
+    classes = {name: cell_class(master, outputs, clock_nets) for name, (master, outputs, _) in netlist_cells.items()}
+    units, how = assign_units(every_cell, classes)
+    unit_names = [unit for unit, _ in UNITS] + ["clock trunk", "unassigned"]
+    by_class = {name: dict.fromkeys(CLASSES, 0.0) for name in RUNS}
+    by_unit = {name: dict.fromkeys(unit_names, 0.0) for name in RUNS}
+    for name in RUNS:
+        for line in (work / f"{name}.instances.txt").read_text().splitlines():
+            instance, internal, switching, leakage = line.split()
+            if instance not in netlist_cells:
+                continue
+            internal, switching, leakage = 1e3 * float(internal), 1e3 * float(switching), 1e3 * float(leakage)
+            by_class[name][classes[instance]] += internal + switching
+            by_class[name]["leakage"] += leakage
+            by_unit[name][units[instance]] += internal + switching + leakage
+        total = sum(by_class[name].values())
+        if abs(total - cells[name]) > 1e-3 * cells[name]:
+            fail(f"the cells of the {name} run add up to {total:.3f} mW, the design's report gives {cells[name]:.3f} mW")
 
     # BIST runs its groups in turn, so its heaviest stretch is compared
-    _, stretches = access_rates(windows["bist"][0], macros)
-    bist_rates = max(stretches, key=lambda stretch: sum(sram_estimate(stretch, macros).values()))
+    bist_rates = max(({instance: counts[instance] / length for instance in macros} for length, counts in segments["bist"]),
+                     key=lambda stretch: sum(sram_estimate(stretch, macros).values()))
     bist_sram = sram_estimate(bist_rates, macros)
 
     checks = [
         ("idle / full load", cells["idle"] / cells["workload"], IDLE_LIMIT),
         ("quarter / full load", cells["quarter"] / cells["workload"], QUARTER_LIMIT),
         ("BIST peak / full load, cells and SRAM", (cells["bist"] + sum(bist_sram.values()))
-         / (cells["workload"] + sum(sram.values())), 1.0),
+         / (cells["workload"] + sum(sram["workload"].values())), 1.0),
     ]
     failed = [name for name, value, limit in checks if value > limit]
+    idle_total = sum(idle_enables.values())
+    if idle_total:
+        failed.append(f"{idle_total} SRAM enables in the idle window")
 
     parasitics = f"parasitics from {args.spef}" if args.spef else "parasitics estimated from placement"
     lines = [f"Power at TT (0.7 V, 25 C) of {args.odb}, {parasitics}, activity from gate-level runs of the bench", ""]
-    lines.append(f"{'run':<10}{'window ns':>22}{'cells mW':>11}{'macros mW':>11}{'annotated':>11}")
+    lines.append(f"{'run':<10}{'window ns':>22}{'cells mW':>10}{'SRAM mW':>9}{'Liberty':>9}"
+                 f"{'annotated':>11}{'unannotated':>13}")
     for name in RUNS:
         window = f"{windows[name][1]:.1f} to {windows[name][2]:.1f}"
-        lines.append(f"{name:<10}{window:>22}{cells[name]:>11.3f}{liberty_macros[name]:>11.3f}{coverage[name]:>10.1%}")
-    lines += ["", "Cells are every standard cell including clock gates and any clock tree. Macros are the kit",
-              "Liberty's own figure, reported apart and not used."]
+        sram_mw = sum((bist_sram if name == "bist" else sram[name]).values())
+        lines.append(f"{name:<10}{window:>22}{cells[name]:>10.3f}{sram_mw:>9.2f}{liberty_macros[name]:>9.2f}"
+                     f"{pins[name][0]:>11}{pins[name][1]:>13}")
+    lines += ["", "Cells are every standard cell including clock gates and the clock tree. SRAM is the estimate",
+              "of the specification's per-macro figures at the measured access rates (BIST: its heaviest",
+              f"{SEGMENT_CYCLES} cycles). Liberty is the kit SRAM models' own figure, reported apart and not used.",
+              "Annotated and unannotated count the pins whose activity came from the trace and those without."]
     if not args.spef:
         lines.append("The ratios count for sign-off only on the routed design with extracted parasitics.")
     lines += ["", f"{'target':<40}{'figure':>9}{'limit':>9}  result"]
     for name, value, limit in checks:
         lines.append(f"{name:<40}{value:>9.1%}{limit:>9.0%}  {'FAIL' if value > limit else 'PASS'}")
-
-    lines += ["", "SRAM power (estimate: kit figures scaled by the access rate of each macro), over the workload's",
-              f"window and over the BIST run's heaviest {SEGMENT_CYCLES} cycles", ""]
-    lines.append(f"{'macro':<30}{'master':<20}{'workload':>9}{'mW':>7}{'BIST':>8}{'mW':>7}")
-    for instance in sorted(macros):
-        lines.append(f"{instance:<30}{macros[instance]:<20}{rates[instance]:>9.1%}{sram[instance]:>7.2f}"
-                     f"{bist_rates[instance]:>8.1%}{bist_sram[instance]:>7.2f}")
-    lines.append(f"{'total':<50}{sum(sram.values()):>16.2f}{sum(bist_sram.values()):>15.2f}")
+    lines.append(f"{'SRAM enables in the idle window':<40}{idle_total:>9}{0:>9}  {'FAIL' if idle_total else 'PASS'}")
 
     # signoff takes one figure per master, so each master gets its mean
-    table = ["[power]", "# estimate: kit SRAM figures scaled by the access rates of the full-load workload"]
+    toml = ["[power]", "# estimate: kit SRAM figures scaled by the access rates of the full-load workload"]
     for master in sorted(SRAM_ACCESS_MW):
-        share = [sram[instance] for instance in macros if macros[instance] == master]
-        table.append(f"macro_mw.{master} = {sum(share) / len(share):.3f}")
-    (REPORTS / "power_macro_mw.toml").write_text("\n".join(table) + "\n")
-    lines += ["", f"For signoff/mcv.toml, in {REPORTS / 'power_macro_mw.toml'}:", *table]
+        share = [sram["workload"][instance] for instance in macros if macros[instance] == master]
+        toml.append(f"macro_mw.{master} = {sum(share) / len(share):.3f}")
+    (REPORTS / "power_macro_mw.toml").write_text("\n".join(toml) + "\n")
 
     verdict = f"POWER FAIL: {', '.join(failed)}" if failed else "POWER PASS"
     verdict += f" (on {args.odb})"
-    lines += ["", verdict]
+    lines += ["", f"Split by class and unit in {REPORTS / 'power_split.txt'}, SRAM by macro in {REPORTS / 'power_sram.txt'}.",
+              "", verdict]
     (REPORTS / "power.txt").write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
+
+    split = [f"Standard-cell power in mW by class and by unit, {args.odb} at TT, {parasitics}", ""]
+    split += table([(group, [by_class[name][group] for name in RUNS]) for group in CLASSES]
+                   + [("total", [cells[name] for name in RUNS])], RUNS)
+    split += ["", "Leakage is every cell's. The other classes are internal and switching power: clock network",
+              "is the buffers and inverters of the clock tree, registers include their clock pins, and",
+              "clock gates drive the gated clock nets.", ""]
+    split += table([(unit, [by_unit[name][unit] for name in RUNS]) for unit in unit_names]
+                   + [("total", [cells[name] for name in RUNS])], RUNS)
+    split += [""] + textwrap.wrap(
+        f"Of {len(netlist_cells)} cells, {how['name']} carry their unit in their name, and {how['connection']} take "
+        "the unit of the named cells that they drive, or else of those that drive them, where these lie in one "
+        f"unit. {how['clock trunk']} clock buffers that serve several units form the trunk, and {how['unassigned']} "
+        "other cells serve several units and stay unassigned. Units are matched by name as follows:", 100)
+    for unit, prefixes in UNITS:
+        split.append(f"  {unit}: {', '.join(prefix + ('*' if prefix.endswith('_') else '') for prefix in prefixes)}")
+    (REPORTS / "power_split.txt").write_text("\n".join(split) + "\n")
+
+    sram_lines = ["SRAM power (estimate: the specification's per-macro figures scaled by the measured access rate;",
+                  f"idle gives enabled cycles, which must be 0; BIST is its heaviest {SEGMENT_CYCLES} cycles)", ""]
+    sram_lines.append(f"{'macro':<28}{'master':<20}{'full':>7}{'mW':>6}{'quarter':>9}{'mW':>6}"
+                      f"{'idle':>6}{'mW':>6}{'BIST':>7}{'mW':>6}")
+    for instance in sorted(macros):
+        sram_lines.append(f"{instance:<28}{macros[instance]:<20}"
+                          f"{rates['workload'][instance]:>7.1%}{sram['workload'][instance]:>6.2f}"
+                          f"{rates['quarter'][instance]:>9.1%}{sram['quarter'][instance]:>6.2f}"
+                          f"{idle_enables[instance]:>6}{sram['idle'][instance]:>6.2f}"
+                          f"{bist_rates[instance]:>7.1%}{bist_sram[instance]:>6.2f}")
+    sram_lines.append(f"{'total':<48}{sum(sram['workload'].values()):>13.2f}{sum(sram['quarter'].values()):>15.2f}"
+                      f"{idle_total:>6}{sum(sram['idle'].values()):>6.2f}{sum(bist_sram.values()):>13.2f}")
+    sram_lines += ["", f"For signoff/mcv.toml, in {REPORTS / 'power_macro_mw.toml'}:", *toml]
+    (REPORTS / "power_sram.txt").write_text("\n".join(sram_lines) + "\n")
+
+    print("\n".join(split + [""] + sram_lines + [""] + lines))
     return 1 if failed else 0
 
 

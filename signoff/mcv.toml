@@ -93,9 +93,11 @@ input_ns = [0.0, 2.0]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"

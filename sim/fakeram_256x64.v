@@ -1,4 +1,7 @@
+`include "tb/mcv_fault_pkg.sv"
+
 // simulation model of the kit SRAM fakeram_256x64, with plain writes instead of the shipped model's OR
+// and a stuck read-data bit that the testbench sets in mcv_fault_pkg
 module fakeram_256x64 (
   input                 clk,
   input                 ce_in,
@@ -9,6 +12,10 @@ module fakeram_256x64 (
 );
 
   reg [63:0] mem [0:255];
+  integer macro_number;
+
+  initial
+    macro_number = mcv_fault_pkg::macro_number($sformatf("%m"));
 
   // read data is defined only in the cycle after an enabled access
   always @(posedge clk) begin
@@ -16,6 +23,8 @@ module fakeram_256x64 (
       if (we_in)
         mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];
+      if (mcv_fault_pkg::stuck_on && mcv_fault_pkg::stuck_macro == macro_number)
+        rd_out[mcv_fault_pkg::stuck_bit] <= mcv_fault_pkg::stuck_value;
     end else begin
       rd_out <= {64{1'bx}};
     end

@@ -236,6 +236,7 @@ module mcv_tb;
   int irq_hold_until;
   bit last_bist_done;
   int bist_mode_low_cycles;
+  int bist_done_cycle;
 
   // register models
   bit         control_model;
@@ -1765,6 +1766,70 @@ module mcv_tb;
     $display("table write by BIST start offset, %0d cycles to commit (O okay, S slverr): %s", length, outcomes);
   endtask
 
+  // BIST with one read-data bit of one macro stuck (macro -1 for none)
+  task automatic faulted_bist(input int macro, input int bit_index, input bit value);
+    logic [31:0] status;
+    logic [10:0] fails;
+    bit expect_fail;
+    int rise_cycle;
+
+    expect_fail = macro >= 0;
+    fails = expect_fail ? 11'(1 << macro) : 11'd0;
+    mcv_fault_pkg::stuck_on = expect_fail;
+    mcv_fault_pkg::stuck_macro = macro;
+    mcv_fault_pkg::stuck_bit = bit_index;
+    mcv_fault_pkg::stuck_value = value;
+    if (expect_fail) $display("BIST with macro %0d read bit %0d stuck at %b", macro, bit_index, value);
+    else $display("BIST with no fault");
+
+    @(negedge core_clk);
+    note_check_off(cycle + 1);
+    control_model = 1'b0;
+    bist_done_model = 1'b0;
+    bist_fail_model = 1'b0;
+    bist_mode <= 1'b1;
+    rise_cycle = cycle + 1;
+    bist_done_cycle = -1;
+    fork
+      begin
+        wait (bist_done);
+        bist_done_cycle = cycle;
+      end
+    join_none
+    wait_bist(expect_fail);
+    if (bist_done_cycle < 0 || bist_done_cycle - rise_cycle > 16384) begin
+      mismatch($sformatf("bist_done at cycle %0d, bist_mode rose at %0d", bist_done_cycle, rise_cycle));
+    end
+    read_register(ADDR_BIST_STATUS, status);
+    if (status[10:0] != fails || !status[16]) begin
+      mismatch($sformatf("BIST_STATUS reads %h, expected fail bits %h and done", status, fails));
+    end
+
+    // both outputs hold until bist_mode falls, and BIST_STATUS keeps its value after
+    repeat (20) @(posedge sample_clk);
+    if (bist_done !== 1'b1 || bist_fail !== expect_fail) begin
+      mismatch($sformatf("bist_done %b bist_fail %b 20 cycles after the end", bist_done, bist_fail));
+    end
+    mcv_fault_pkg::stuck_on = 1'b0;
+    @(negedge core_clk);
+    bist_mode <= 1'b0;
+    repeat (8) @(posedge sample_clk);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+      mismatch($sformatf("bist_done %b bist_fail %b after bist_mode fell", bist_done, bist_fail));
+    end
+    expect_register(ADDR_BIST_STATUS, {15'd0, 1'b1, 5'd0, fails}, '1, "BIST_STATUS after bist_mode fell");
+    check_rest();
+    $display("BIST done %0d cycles after bist_mode rose, BIST_STATUS %h", bist_done_cycle - rise_cycle, status);
+  endtask
+
+  // a stuck bit in one macro of each BIST group in turn, then a clean BIST that clears the fail bits
+  task automatic memory_faults();
+    faulted_bist(1, 5, 1'b1);
+    faulted_bist(6, 36, 1'b0);
+    faulted_bist(7, 63, 1'b1);
+    faulted_bist(-1, 0, 1'b0);
+  endtask
+
   // every register at an address that is not word aligned: SLVERR, read data 0, nothing changes
   task automatic check_unaligned();
     logic [11:0] address;
@@ -1969,6 +2034,7 @@ module mcv_tb;
     test_mode = 1'b0;
     scan_in = '0;
     bist_mode = 1'b0;
+    mcv_fault_pkg::stuck_on = 1'b0;
 
     cycle = 0;
     started = 1'b0;
@@ -2095,7 +2161,15 @@ module mcv_tb;
     low_ps = period_ps - high_ps;
     case_folder = test_name == "random" ? $sformatf("tests/cases/random%0d", seed) : {"tests/cases/", test_name};
     $display("run %s, core period %0d ps, cfg period %0d ps", test_name, period_ps, 2 * period_ps);
-    read_case();
+    // BIST overwrites every macro, so the memory fault run loads no table and sends no chunk
+    if (test_name == "memory_fault") begin
+      table_count = 0;
+      chunk_count = 0;
+      event_count = 0;
+      events_through[0] = 0;
+    end else begin
+      read_case();
+    end
     clocks_on = 1'b1;
 
     // both resets from the first edge, released together at a cfg edge
@@ -2133,6 +2207,7 @@ module mcv_tb;
     final_checks();
 
     if (test_name == "bist") bist_procedures();
+    if (test_name == "memory_fault") memory_faults();
     if (test_name == "table_live") cross_writes();
     if (test_name == "reset_core") reset_procedures(RESET_CORE);
     if (test_name == "reset_cfg") reset_procedures(RESET_CFG);
