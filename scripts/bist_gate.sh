@@ -4,6 +4,7 @@
 # tests/bist_gate_tb.v, once as built and once with a stuck bit forced on
 # the read data of u_range_a.
 set -euo pipefail
+source scripts/gate_netlist.sh
 
 build=${BUILD_DIR:-build/mcv}
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
@@ -15,17 +16,14 @@ fi
 work=$build/bist_gate
 mkdir -p "$work"
 
-MODEL_DIR=$work yosys -q -c scripts/cell_models.tcl
+gate_netlist "$netlist"
 
 # Registers start from a random value, as in silicon. Left unknown, a
 # register without reset that BIST loads in its first cycle stays unknown
 # through the gate logic, which is pessimistic in four states.
 sed -i -E 's/^(\s*reg\s+\w+)\s*;/\1 = $random;/' "$work/cells.v"
 
-# taps, fillers and decaps have no ports and no model
-sed -E '/^\s*\S+\s+\S+\s*\(\);\s*$/d' "$netlist" > "$work/netlist.v"
-
-if ! iverilog -g2012 -o "$work/bist.vvp" -s bist_gate_tb tests/bist_gate_tb.v \
+if ! iverilog -g2012 -I tests -o "$work/bist.vvp" -s bist_gate_tb tests/bist_gate_tb.v \
     "$work/cells.v" sim/*.v "$work/netlist.v" > "$work/compile.log" 2>&1; then
   grep -v "sorry: constant selects" "$work/compile.log" | head -n 20
   echo "BIST GATE FAIL: the testbench does not compile, see $work/compile.log"

@@ -3,6 +3,7 @@
 # Runs tests/reset_4state_tb.v in Icarus on the RTL and on NETLIST (default:
 # final.v once it exists, else synth.v). Every variable starts unknown.
 set -euo pipefail
+source scripts/gate_netlist.sh
 
 build=${BUILD_DIR:-build/mcv}
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
@@ -17,16 +18,13 @@ fi
 work=$build/reset_4state
 mkdir -p "$work"
 
-MODEL_DIR=$work yosys -q -c scripts/cell_models.tcl
-
-# taps, fillers and decaps have no ports and no model
-sed -E '/^\s*\S+\s+\S+\s*\(\);\s*$/d' "$netlist" > "$work/netlist.v"
+gate_netlist "$netlist"
 
 failed=0
 check() {
   local name=$1
   shift
-  if ! iverilog -g2012 -o "$work/$name.vvp" -s reset_4state_tb tests/reset_4state_tb.v "$@" > "$work/$name.compile.log" 2>&1; then
+  if ! iverilog -g2012 -I tests -o "$work/$name.vvp" -s reset_4state_tb tests/reset_4state_tb.v "$@" > "$work/$name.compile.log" 2>&1; then
     grep -v "sorry: constant selects" "$work/$name.compile.log" | head -n 20
     echo "FAIL  $name: does not compile, see $work/$name.compile.log"
     failed=1

@@ -4,6 +4,7 @@
 # each cell to build/mcv/reports/scan_chains.txt. NETLIST defaults to final.v
 # once it exists, else the netlist of scan.odb.
 set -euo pipefail
+source scripts/gate_netlist.sh
 
 build=${BUILD_DIR:-build/mcv}
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
@@ -48,10 +49,9 @@ awk -v lengths="$work/lengths.hex" -v cells="$work/scan_cells.vh" '
     exit bad
   }' "$chains" || { echo "SCAN CHECK FAIL: $chains cannot be read"; exit 1; }
 
-MODEL_DIR=$work yosys -q -c scripts/cell_models.tcl
-sed -E '/^\s*\S+\s+\S+\s*\(\);\s*$/d' "$netlist" > "$work/netlist.v"
+gate_netlist "$netlist"
 
-if ! iverilog -g2012 -I "$work" -o "$work/scan.vvp" -s scan_shift_tb tests/scan_shift_tb.v \
+if ! iverilog -g2012 -I tests -I "$work" -o "$work/scan.vvp" -s scan_shift_tb tests/scan_shift_tb.v \
     "$work/cells.v" sim/*.v "$work/netlist.v" > "$work/compile.log" 2>&1; then
   head -n 20 "$work/compile.log"
   echo "SCAN CHECK FAIL: the testbench does not compile, see $work/compile.log"
