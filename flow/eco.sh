@@ -6,7 +6,8 @@ set -euo pipefail
 openroad="openroad -no_init -no_splash -exit -threads $THREADS"
 build=$BUILD_DIR
 reports=$build/reports
-rounds=${ECO_ROUNDS:-3}
+# each round's routing takes most of an hour at 8 threads
+rounds=${ECO_ROUNDS:-1}
 
 rm -f "$build"/eco_*.odb "$build"/eco_*.spef "$build"/eco_*.stop "$build"/eco_*_clear.txt \
   "$build"/eco_score.txt "$reports"/eco.txt

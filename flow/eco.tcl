@@ -27,6 +27,11 @@ proc centre {object} {
 }
 
 report_figures eco_${round}_before
+utl::redirectFileBegin $reports/eco_${round}_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 1
+report_check_types -max_slew -max_capacitance -violators
+utl::redirectFileEnd
 set setup [expr {[worst_slack slow max] * 1e12}]
 set hold [expr {[worst_slack fast min] * 1e12}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
