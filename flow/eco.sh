@@ -21,30 +21,36 @@ for round in $(seq 1 "$rounds"); do
     break
   fi
 
-  # The router can lose the access points of pins on nets that the ECO
-  # never touched (DRT-1231, r05 to r07). Those instances' nets lose their
-  # wires too and the round is routed again; after three tries every net
-  # is routed again from its guides.
-  routed=0
-  for attempt in 1 2 3; do
-    log=$reports/eco_${round}_route_${attempt}.log
-    if ECO_ROUND=$round $openroad flow/eco_route.tcl > "$log" 2>&1; then
-      routed=1
-      break
-    fi
-    pins=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log")
-    if [ -z "$pins" ]; then
-      tail -n 20 "$log"
-      echo "eco: round $round routing failed, see $log" >&2
-      exit 1
-    fi
-    for pin in $pins; do
-      echo "${pin%/*}" >> "$build/eco_${round}_clear.txt"
+  # The router can lose the access point of a pin whose old wire reaches
+  # it across a worker boundary from its access points (DRT-1231, r05 to
+  # r09), also in its later iterations after an hour of routing. So every
+  # net is routed again from its guides unless ECO_ROUTE=incremental, which
+  # routes only the changed nets and, on DRT-1231, clears those pins'
+  # instances and tries again, three times at most.
+  if [ "${ECO_ROUTE:-full}" = incremental ]; then
+    routed=0
+    for attempt in 1 2 3; do
+      log=$reports/eco_${round}_route_${attempt}.log
+      if ECO_ROUND=$round $openroad flow/eco_route.tcl > "$log" 2>&1; then
+        routed=1
+        break
+      fi
+      pins=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log")
+      if [ -z "$pins" ]; then
+        tail -n 20 "$log"
+        echo "eco: round $round routing failed, see $log" >&2
+        exit 1
+      fi
+      for pin in $pins; do
+        echo "${pin%/*}" >> "$build/eco_${round}_clear.txt"
+      done
+      echo "eco: round $round try $attempt lost pin access on:" $pins >> "$reports/eco.txt"
     done
-    echo "eco: round $round try $attempt lost pin access on:" $pins >> "$reports/eco.txt"
-  done
-  if [ "$routed" = 0 ]; then
-    echo "eco: round $round routes every net again from its guides" >> "$reports/eco.txt"
+    if [ "$routed" = 0 ]; then
+      echo "eco: round $round routes every net again from its guides" >> "$reports/eco.txt"
+      ECO_ROUND=$round ECO_CLEAR_ALL=1 $openroad flow/eco_route.tcl > "$reports/eco_${round}_route_all.log" 2>&1
+    fi
+  else
     ECO_ROUND=$round ECO_CLEAR_ALL=1 $openroad flow/eco_route.tcl > "$reports/eco_${round}_route_all.log" 2>&1
   fi
   last=$round
