@@ -117,6 +117,10 @@ foreach inst [$block getInsts] {
   dict set unchanged [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Incremental global routing must see every new net, or the router finds
+# no guides for it and leaves it unrouted without a violation (two opens in
+# r10).
+global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 dict for {net pins} $slow_clocks {
@@ -146,7 +150,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_route -start_incremental
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

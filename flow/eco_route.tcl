@@ -45,6 +45,17 @@ if {[check_antennas -report_file $reports/eco_${round}_antennas.txt]} {
     error "antenna violations remain after the ECO"
   }
 }
+# a net without guides is left unrouted without a violation
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets left unrouted: [lrange $unrouted 0 9]"
+}
 set markers [regexp -all -line {^\s*violation type} [read [set drc [open $reports/eco_${round}_drc.rpt]]]]
 close $drc
 set log [open $reports/eco.txt a]
