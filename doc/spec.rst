@@ -11,7 +11,8 @@ verdict in their sideband. Nothing is dropped and nothing stalls. The block
 has no ready signal, and the parser sends only against credits that the block
 returns.
 
-Ports and registers are tabulated in :doc:`interface`.
+Ports and registers are tabulated in :doc:`interface`. This is the
+specification of release 1.0, the block that commit 7241dd9 builds.
 
 .. _spec-chunks:
 

@@ -47,12 +47,14 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
 
-# Registers that a data port reaches or that reach one, scan and test ports aside
+# Registers that a port reaches or that reach one, clocks and the scan and
+# test enables aside. Sign-off counts the first and last cells of every scan
+# chain too (r10).
 proc port_registers {} {
   set ports {}
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    if {![regexp {^(core_clk|cfg_clk|scan_en|test_mode|scan_in|scan_out)} $name]} {
+    if {![regexp {^(core_clk|cfg_clk|scan_en|test_mode)} $name]} {
       lappend ports $port
     }
   }

@@ -88,3 +88,33 @@ specification's uncertainty. Area is standard cells and macros.
      - 0 (router), DRC pass
      - 13,743
      - :doc:`r07_make_signoff`
+   * - r08
+     - 73c0921
+     - estimated against extracted parasitics on the r07 route database
+     - -29.7 (extracted, before the ECO)
+     - -46.6
+     - -11.0 (FF)
+     - 0
+     - n/a
+     - 13,734
+     - :doc:`r08_correlation`
+   * - r09
+     - 0065830
+     - incremental ECO routing on the r07 route database (trials)
+     - -29.7 (before the repair)
+     - -46.6
+     - -11.0 (FF)
+     - 0
+     - DRT-1231, not completed
+     - 13,734
+     - :doc:`r09_eco_incremental`
+   * - r10
+     - 73c0921 to 7241dd9
+     - ``make signoff`` from a clean checkout, GDS and full sign-off (release 1.0)
+     - 0 (worst +23.4)
+     - 0
+     - -3.6 (FF)
+     - 0
+     - 0 (router), DRC pass, 2 open nets
+     - 13,531
+     - :doc:`r10_release`

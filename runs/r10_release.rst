@@ -1,0 +1,185 @@
+r10: make signoff from a clean checkout (release 1.0)
+=====================================================
+
+The flow ran in a fresh clone of commit 73c0921 with an empty build folder,
+at 4 threads and 8 for routing, as ``make views`` and then ``make signoff``.
+It is the first run with the layer RC and margins of r08, the repair rounds
+of the global-route stage and the new ECO stage.
+
+The first attempt stopped by hand when the global route started, because
+the clock tree had left the 32 egress keep registers 50 ps ahead of the
+core_clk mean at SS, outside the 44.45 ps port window:
+
+.. code-block:: text
+
+   port registers core_clk slow: 1445, farthest 50.5 ps from the mean (egr_keep[17]_reg), 32 beyond 44.5 ps
+
+The clock-tree stage now puts a delay buffer ahead of every leaf of port
+registers more than 30 ps ahead of the mean (fc5a7e2). The clone was pulled
+to that commit, every stage before the tree was kept as its inputs were
+unchanged, and the run went on from the tree. The ECO stage was changed twice
+while routing ran and before the stage started (0065830, 7241dd9: reports,
+one round by default, routing from guides as r09 found), so the ECO,
+finish, views and sign-off ran at 7241dd9.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - synth, floorplan, pdn, place, scan
+     - 66, 6, 5, 131, 76
+     - as r07
+   * - cts
+     - 265
+     - 4 port delay buffers, port registers within 38.0 ps of the mean at SS (estimate)
+   * - global_route
+     - 923
+     - two repair rounds: setup 21.3, hold -36.9, 2 slew violations; then setup +32.8, hold +12.6, none
+   * - route
+     - 3847
+     - 0 router violations
+   * - eco
+     - about 4000
+     - extracted before the ECO: setup +16.3, hold +2.4 ps, no slew or capacitance violation, 8 clock pins over 50 ps at SS; 3 clock-slew buffers and 4 other cells, then every net routed again (0 violations); extracted after: setup +21.5, hold -3.6 ps
+   * - finish, views
+     - 75, 245
+     -
+
+The correlation held: from the global-route estimate to the first route's
+extraction setup fell by 16.5 ps and hold by 10.2 ps, both inside the 35 and
+15 ps margins, and no pin was over its slew limit, where r07 had 178 slew and
+capacitance violations at the same point.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   FAIL  lvs          fail opens: 2 of 46488 nets open: clock_slew_net15589 (u_bist.partial_q[0]_reg/CLK ...
+                      does not reach clock_slew_buffer15591/Y), net15590 (_34553_/A1 ... does not reach _34637_/A)
+   FAIL  electrical   fail pending/slew/*: nothing fails under the pending row mcv:electrical:slew/*: remove the row
+   FAIL  parasitics   SS, TT, FF: 2 of 46478 loaded nets have no or partial parasitics: clock_slew_net15589, net15590
+   OPEN  slack        hold/func/FF: -0.003588 ns, rank_user[146]_reg/QN to u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI;
+                      1 of 14024 endpoints miss (the same in bist, shift and capture)
+   FAIL  routing      opens: the same 2 nets
+   OPEN  clocks       port_skew/func/SS/core_clk: 0.046321 ns (at most 0.04445),
+                      u_utf8.g_group[1].u_group.map[50]_reg/CLK at 0.3856, mean 0.3393; 1 of 1463 port registers over
+   FAIL  record       wire_length_um: 4.1105e+05, recorded as 4.2818e+05
+   SIGNOFF FAIL mcv (not signed off): 21 passed; failed: routing, lvs, parasitics, electrical, record; open: slack, clocks
+   FLOORPLAN CHECK PASS
+   RESET CHECK PASS
+   SCAN CHECK PASS: 16 chains, 6442 cells, 806 shifts, every bit at scan_out and in every cell as the report gives
+
+The same sign-off on these results from the project's folder, with the
+pending list brought up to date (the stale slew row removed, the three
+misses above added) and ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mcv (not signed off): 23 passed; open: routing, lvs, parasitics, slack, clocks;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and with ``--release``:
+
+.. code-block:: text
+
+   RELEASE_LINE
+
+The project's own checks in the same ``make signoff``:
+
+.. code-block:: text
+
+   idle / full load                            10.4%      15%  PASS
+   quarter / full load                         34.6%      40%  PASS
+   BIST peak / full load, cells and SRAM       63.7%     100%  PASS
+   SRAM enables in the idle window                 0        0  PASS
+   POWER PASS (on build/mcv/final.odb)
+   full         22.849    9.920    32.768  VDD      6.53    0.93    2.4  PASS
+   full         22.849    9.920    32.768  VSS      8.11    1.16    2.4  PASS
+   full_125     28.561   12.400    40.960  VDD      8.17    1.17    3.0  PASS
+   full_125     28.561   12.400    40.960  VSS     10.14    1.45    3.0  PASS
+   IR PASS
+   FIGURES PASS
+   CLOCK SKEW FAIL: clock_slew_buffer15591/Y drives a load but has no parasitics in build/mcv/final.spef
+   VIEWS CHECK PASS: 38 ports in the LEF and both Liberty models, outline and pin edges as specified
+   PASS  fault: bist_fail 1, group 2 fails on u_range_a alone, after 12805 cycles
+   BIST GATE PASS
+   make signoff: failed: signoff clock_skew
+
+Every pin took its activity from the traces (156,251 annotated, 0
+unannotated) in each workload.
+
+Passed in the clean run: size, placement, structure, design, grid, equiv, bench, macros,
+coverage, crossings, corners, power, mutants, drc, gatesim, ir, rtl,
+exceptions, constrained, sdc, goals. The clone lies outside the project's
+folder, so the lock check found no locked copy there and did not run; it
+passes in the project.
+
+.. list-table:: Figures, r07 against r10
+   :header-rows: 1
+
+   * - figure
+     - r07
+     - r10
+   * - setup at SS, func and bist
+     - +7.7 ps
+     - +23.4 ps
+   * - hold at FF
+     - -3.4 ps, 1 endpoint
+     - -3.6 ps, 1 endpoint
+   * - data pins over 320 ps
+     - 41 to 45 (worst 510 ps)
+     - 0 (worst 285 ps at SS)
+   * - core_clk port registers at SS
+     - 49.9 ps, 4 over
+     - 46.3 ps, 1 over (30.0 at TT, 20.5 at FF)
+   * - clock-pin slew at TT
+     - 42.4 ps
+     - 43.9 ps
+   * - IR drop, VDD and VSS
+     - 1.85%, 2.00%
+     - 1.85%, 1.99%
+   * - router violations, DRC
+     - 0, pass
+     - 0, pass
+   * - open nets
+     - 0
+     - 2
+
+Causes
+------
+
+The two open nets were made by the ECO's clock-slew buffer and by a repair
+buffer before incremental global routing had started, so they had no
+guides, and the router leaves a net without guides unrouted and reports no
+violation. ``flow/eco.tcl`` now starts incremental global routing before its
+first edit, as r07's did, and ``flow/eco_route.tcl`` fails when any net of
+two or more pins has no wire. That check names exactly these two nets on the
+r10 database.
+
+The hold miss is a scan shift path, from ``rank_user[146]_reg`` to the
+rank-valid register of rank 5. It held +2.4 ps on the first route's
+extraction and the ECO repaired hold to 5 ps, but its new clock nets had no
+parasitics at that point, and the route from guides moved the endpoint by
+6 ps.
+
+The late port register is the first cell of scan chain 7, which sign-off
+counts at the ports through ``scan_in[7]``. The flow's own port set left out
+``scan_in`` and ``scan_out``, so the tree stage never saw it. It now counts
+them (flow/corners.tcl), which also keeps the ECO's clock buffers off those
+cells.
+
+The record figure moved because the block's wire length fell by 4%.
+
+What was not done
+-----------------
+
+The fixes to the ECO and the port set landed after this run. A second run
+from the tree on this commit's scripts was started but could not end before
+this record. The electrical pending row was stale and is removed, since no
+data pin is over its slew limit in any corner.
