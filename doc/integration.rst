@@ -7,11 +7,12 @@ channel on its east edge. The chip provides its clocks, resets, a 50 um bump
 array over it and an AXI4-Lite fabric port. Ports and registers are given in
 :doc:`interface`, and their behaviour in the specification.
 
-Figures below name the run that made them. They come from run r07, whose
-routed database was made by ``make signoff`` from a clean checkout, and from
-the hand-off views built from that database, and they will be replaced by
-those of a later run. The block is not signed off. Its open items are listed
-at the end.
+Figures below name the run that made them. They come from run r10, which
+built release 1.0 (commit 7241dd9) with ``make views`` and ``make signoff``
+from a clean checkout, and from the hand-off views built from its routed
+database. Where r10 gives no figure, the figure of the earlier run r07 is
+kept and labelled r07. The block is not signed off. Its open items are
+listed at the end.
 
 Outline and pins
 ----------------
@@ -31,8 +32,9 @@ the height at which it enters the west edge. North and south pins are 0.024 by 0
 0.032 by 0.069 um on M7.
 
 The tables give the centre of each pin along its edge, measured from the die
-origin at the lower-left corner, as in the abstract LEF built from the r07
-database. The LEF holds every pin's exact shape.
+origin at the lower-left corner, as in the abstract LEF built from the r10
+database. The floorplan has not changed since r07, and neither have the
+pins. The LEF holds every pin's exact shape.
 
 .. list-table:: West edge (x = 0), neighbour: field parser, abutting
    :header-rows: 1
@@ -167,45 +169,53 @@ functional clocks.
 
 The block balances its two trees to one insertion delay. The means below
 are taken over the registers, midway between early and late arrival, with 5%
-OCV.
+OCV and the specified input driver on each clock pin. They are the flow's
+figures on the final database, and sign-off's clock arrivals give the same
+means.
 
-.. list-table:: Clock insertion behind the pins (r07)
+.. list-table:: Clock insertion behind the pins (r10)
    :header-rows: 1
 
    * - clock
      - corner
      - registers
-     - mean from the pin, no input driver (ps)
-     - mean with the specified input driver (ps)
+     - mean (ps)
+     - earliest to latest (ps)
      - skew (ps)
    * - ``core_clk``
      - SS
      - 6,072
-     - 298.9
-     - 326.6
-     - 103.1
+     - 339.3
+     - 292.8 to 387.6
+     - 94.8
    * - ``cfg_clk``
      - SS
      - 371
-     - 302.9
-     - 327.6
-     - 71.5
+     - 362.2
+     - 324.7 to 418.4
+     - 93.7
    * - ``core_clk``
      - FF
      - 6,072
-     - 185.5
-     - 196.1
-     - 64.7
+     - 202.8
+     - 170.7 to 228.4
+     - 57.7
    * - ``cfg_clk``
      - FF
      - 371
-     - 188.8
-     - 198.2
-     - 62.7
+     - 221.1
+     - 189.6 to 272.7
+     - 83.2
 
-The crossings leave little room for skew between the two pins. At r07 the
-worst crossing paths have these slacks, and a skew between the pins moves
-each by its full amount.
+In r10 the ``cfg_clk`` mean lies 22.9 ps after the ``core_clk`` mean at SS
+and 18.3 ps after it at FF. The means from the pin without the input driver
+have not been measured on r10. In r07 they were 27.7 ps (``core_clk``) and
+24.7 ps (``cfg_clk``) below the means with the driver at SS, and 10.6 and
+9.4 ps below them at FF.
+
+The crossings leave little room for skew between the two pins. A skew
+between the pins moves the slack of each crossing path by its full amount.
+The slack of each crossing alone has been measured on r07 only.
 
 .. list-table:: Crossing slack with coincident edges at the two pins (r07)
    :header-rows: 1
@@ -220,13 +230,17 @@ each by its full amount.
      - eats the hold slack
    * - ``cfg_clk`` to ``core_clk``
      - +40.5
-     - -3.4 (an open item)
+     - -3.4 (open in r07)
      - eats the setup slack
 
-A ``cfg_clk`` edge that arrives early eats the other two figures. At r07 the
-block therefore tolerates a ``cfg_clk`` edge up to 4.5 ps after the
-``core_clk`` edge at FF and none before it, until the hold item is closed,
-and the chip must drive both pins from one balanced point.
+A ``cfg_clk`` edge that arrives early eats the other two figures. With the
+r07 figures the block tolerates a ``cfg_clk`` edge up to 4.5 ps after the
+``core_clk`` edge at FF and none before it. Sign-off of r10 gives no figure
+for each crossing alone but bounds them in func mode. At FF every hold path
+into a ``cfg_clk`` register has at least +8.0 ps, and every path into a
+``core_clk`` register other than the open scan shift path (see `Open
+items`_) at least +5.9 ps. At SS every setup path has at least +23.4 ps.
+The chip must drive both pins from one balanced point.
 
 Resets
 ------
@@ -277,7 +291,7 @@ the block returns 16 credits, and then one for each chunk that it samples.
 Credits stop for a short time while a table command waits for a memory slot.
 
 The parser is configured from ``CAPABILITY.CHECK_LANES``, which is fixed at
-synthesis between 4 and 8 (8 in r07). A packed-enum chunk must carry at most
+synthesis between 4 and 8 (8 in r10). A packed-enum chunk must carry at most
 that many 32-bit words, with a kept byte count that is a multiple of 4. A
 chunk that breaks either rule is flagged as a framing error. ``CAPABILITY``
 also gives the credit count and the number of contexts.
@@ -301,7 +315,7 @@ minimum external delay is 0. An external delay counts from the mean clock
 arrival at the block's registers of its clock, not from the clock pin. The
 parser, the DMA writer and the fabric must meet those delays on their side.
 
-.. list-table:: Port budgets and slack (r07, func mode, flow parasitics)
+.. list-table:: Port budgets and slack (r10, func mode, sign-off's parasitics)
    :header-rows: 1
 
    * - ports
@@ -312,51 +326,54 @@ parser, the DMA writer and the fabric must meet those delays on their side.
    * - ``ing_*``
      - ``core_clk``
      - 355
-     - +91.2
-     - +0.2
+     - +68.3
+     - +20.3
    * - ``crd_return``
      - ``core_clk``
      - 400
-     - +247.8
-     - +87.9
+     - +258.7
+     - +82.3
    * - ``egr_*``
      - ``core_clk``
      - 445
-     - +163.8
-     - +26.9
+     - +155.5
+     - +31.4
    * - ``axil_*`` inputs
      - ``cfg_clk``
      - 980
-     - +480.6
-     - +21.8
+     - +428.9
+     - +16.9
    * - ``axil_*`` outputs, ``irq``
      - ``cfg_clk``
      - 980
-     - +300.1
-     - +33.5
+     - +300.2
+     - +32.0
    * - ``core_rst_n``
      - ``core_clk``
      - 300
-     - +16.9
-     - +18.6
+     - +26.7
+     - +24.5
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 300
-     - +40.5
-     - +27.4
+     - +35.9
+     - +27.7
    * - ``bist_mode``
      - ``core_clk``
      - 300
-     - +398.8
-     - +14.3
+     - at least +271.9
+     - +22.8
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - 300
-     - +381.5
-     - +79.2
+     - +390.9
+     - +73.6
 
-Ingress hold has 0.2 ps to spare at FF, so the parser's data must not change
-before the block's mean ``core_clk`` register edge. ``scan_in`` and
+Sign-off lists the worst path of every endpoint, and each figure is the
+worst of those that start or end at the ports of its row. At SS the
+``bist_mode`` input is not the worst path of its register, so the row gives
+that register's slack, which bounds it. Ingress hold has 20.3 ps to spare at
+FF in r10, against 0.2 ps in r07. ``scan_in`` and
 ``scan_out`` have 2 ns each way in shift mode. ``scan_en`` and ``test_mode``
 are constant in each mode and are not timed.
 
@@ -366,16 +383,17 @@ as follows:
 
 #. Every arc counts from the clock pin and includes the block's own clock
    tree. The tree's shortest and longest paths are given on each clock pin as
-   ``min_clock_tree_path`` and ``max_clock_tree_path`` (``core_clk`` 234.8 to
-   363.1 ps at SS and 144.0 to 224.1 ps at FF, rising). The chip's tree
-   treats each clock pin as a sink with the mean insertion from the pin
-   given above, so the block's registers and their neighbours see one edge.
+   ``min_clock_tree_path`` and ``max_clock_tree_path`` (``core_clk`` 254.5 to
+   366.7 ps at SS and 157.5 to 221.4 ps at FF, rising, in r10). The chip's tree
+   treats each clock pin as a sink with the block's mean insertion from the
+   pin without an input driver (see `Clocks`_), so the block's registers and
+   their neighbours see one edge.
    The budgets then apply as the block was closed against them.
 #. The models carry no input driver, because a driving cell in the
    constraints would be counted into every arc. The chip times its own
    drivers and loads.
-#. The models carry no OCV derate. At SS the derated path from ``core_clk``
-   to ``egr_valid`` is 573.8 ps and the same path without derate 546.5 ps,
+#. The models carry no OCV derate. In r07 the derated path at SS from ``core_clk``
+   to ``egr_valid`` was 573.8 ps and the same path without derate 546.5 ps,
    against the model's 544.2 to 549.0 ps between 2.9 and 5.8 fF. The
    chip applies its own 5% to them, as the block's sign-off does, and 10%
    where an arc ends at an SRAM pin (``cfg_rst_n`` reaches the enables of the
@@ -390,15 +408,16 @@ as follows:
 The SDC views give each mode at each corner as the tool wrote it from the
 committed constraints on the routed database, with propagated clocks. Each
 external delay names its reference register with ``-reference_pin``, picked
-at that corner as the register nearest the mean arrival (at SS in func mode
-``u_utf8.state[28]_reg/CLK`` for ``core_clk`` and ``command_wdata[40]_reg/CLK``
-for ``cfg_clk``). Read back on the hand-off database and SPEF, the func and
-bist views give the sign-off figures of r07 (setup +7.7 ps at SS, hold -3.4
-ps at FF). In shift mode OpenSTA passes no rising edge through a clock gate
-whose test enable is held at 1, so it leaves the paths of the registers
-behind the gates untimed (11,085 unconstrained endpoints with the shift view
-at SS). Sign-off times them, and gives 17.4 ps of hold at SS in shift against
-43.8 ps in OpenSTA with the shift view.
+at that corner as the register nearest the mean arrival (in r10 at SS in func
+mode ``u_presence.r3_forward_oneof_word[19]_reg/CLK`` for ``core_clk`` and
+``command_wdata[40]_reg/CLK`` for ``cfg_clk``). Read back on the hand-off
+database and SPEF of r07, the func and bist views gave that run's sign-off
+figures (setup +7.7 ps at SS, hold -3.4 ps at FF). In shift mode OpenSTA
+passes no rising edge through a clock gate whose test enable is held at 1,
+so it leaves the paths of the registers behind the gates untimed (11,085
+unconstrained endpoints with the r07 shift view at SS). Sign-off times them,
+and gave 17.4 ps of hold at SS in shift in r07 against 43.8 ps in OpenSTA
+with the shift view.
 
 Scan
 ----
@@ -436,7 +455,7 @@ The other chains hold ``core_clk`` registers only. They cut the block into
 three bands from south to north, each cut into five chains from west to east,
 and each chain runs east and west in turn through strips about 4 um high.
 
-.. list-table:: Chains (r07)
+.. list-table:: Chains (r07, and the chain report of r10 is identical)
    :header-rows: 1
 
    * - chains
@@ -459,10 +478,10 @@ The scan stage writes the order of every chain, register by register with
 its clock and cell, to ``reports/scan_chains.txt`` in the build folder,
 which is the chain order for pattern generation. Every ``SDFH`` flip-flop holds the
 inverse of its scan input at ``QN``, so data inverts at each stage and
-``scan_out`` shows the inverse of the last stage. In r07 the project's scan
-shift simulation of the final netlist shifted through all 16 chains (806
-shifts) and found every bit at ``scan_out`` and in every cell as the report
-gives it.
+``scan_out`` shows the inverse of the last stage. In r10 the project's scan
+shift simulation of the final netlist shifted through all 16 chains (6,442
+cells, 806 shifts) and found every bit at ``scan_out`` and in every cell as
+the report gives it.
 
 Memory BIST
 -----------
@@ -482,24 +501,33 @@ reading the result. BIST overwrites the tables, so software must load them
 again and set ``CONTROL.check_en``. A fall of ``bist_mode`` before the end
 stops the test.
 
-.. list-table:: BIST results (r07)
+.. list-table:: BIST results (r10)
    :header-rows: 1
 
    * - result
      - figure
+     - run
    * - sign-off's gate-level simulation of the final netlist, bench test
        ``bist``, without delays
-     - passes, from three random initial states and from all ones, with
-       four BIST runs in each, every one ending with ``bist_fail`` low
-   * - the project's own gate-level BIST run on the final netlist of r07,
-       without delays
+     - passes, from three random initial states and from all ones
+     - r10
+   * - the same, bench test ``memory_fault`` (four BIST runs with a stuck
+       bit in a descriptor bank, in ``range_b``, in ``presence_even`` and
+       with none)
+     - passes, from three random initial states and from all ones
+     - r10
+   * - the project's own gate-level BIST run on the final netlist, without
+       delays
      - ``bist_done`` 12,805 cycles after the rise of ``bist_mode``, with
        ``bist_fail`` low
-   * - the same with a stuck read-data bit forced on ``u_range_a``
+     - r10
+   * - the same with read-data bit 100 of ``u_range_a`` stuck at 1
      - ``bist_fail`` high and ``BIST_STATUS`` 0x00010020, the fail bit of
        ``range_a`` alone
+     - r10
    * - BIST power, cells and SRAMs over the heaviest 256 cycles
-     - 62.1% of full load
+     - 63.7% of full load
+     - r10
 
 Power
 -----
@@ -510,7 +538,7 @@ idle and BIST runs. Standard-cell power includes the clock gates and the
 clock tree. SRAM power is an estimate, the specification's figure for each
 macro scaled by its access rate.
 
-.. list-table:: Power by workload (r07)
+.. list-table:: Power by workload (r10)
    :header-rows: 1
 
    * - workload
@@ -519,28 +547,28 @@ macro scaled by its access rate.
      - ratio
      - limit
    * - full load
-     - 23.77
+     - 22.85
      - 9.92
      - reference
      - 
    * - quarter load
-     - 8.12
-     - not reported
-     - 34.2% of full-load cells
+     - 7.91
+     - 3.32
+     - 34.6% of full-load cells
      - 40%
    * - idle
-     - 2.35
-     - not reported
-     - 9.9% of full-load cells
+     - 2.38
+     - 1.10 (no SRAM enabled)
+     - 10.4% of full-load cells
      - 15%
    * - BIST
-     - 7.12
+     - 7.08
      - 13.80 (heaviest 256 cycles)
-     - 62.1% of full load with SRAMs
+     - 63.7% of full load with SRAMs
      - 100%
 
-Full load is thus about 34 mW. Sign-off's own power figure for the workload
-is 57.7 mW, because it takes the kit SRAM Liberty's power (46.9 mW) rather
+Full load is thus about 33 mW. Sign-off's own power figure for the workload
+is 57.4 mW, because it takes the kit SRAM Liberty's power (46.9 mW) rather
 than the estimate.
 
 Power grid, bumps and IR drop
@@ -589,10 +617,42 @@ The block's own static drop, from the bumps to its cells, must stay within
 (16.8 mV at 0.7 V) at full load. That is the block's share of the chip's IR
 budget. The drops of the package, the bumps and the chip's distribution
 above them add to it, so the chip's own share, from the package to the
-bumps, must stay within the chip's limit less these 3%. In r07 sign-off measured 1.85% on VDD and 2.00% on VSS (14.0 mV), fed at
-the bump pads, at the workload's power as sign-off takes it (57.7 mW, with
-the kit SRAM Liberty's figure), so the drop is pessimistic. The analysis is repeated when the chip fixes the block's
-position.
+bumps, must stay within the chip's limit less these 3%. In r10 sign-off
+measured 1.85% on VDD (12.9 mV) and 1.99% on VSS (14.0 mV), fed at the
+bump pads, at the workload's power as sign-off takes it (57.4 mW, with the
+kit SRAM Liberty's figure), so the drop is pessimistic. The project's own
+analysis of r10 feeds the same points at TT with the SRAMs at the estimate.
+
+.. list-table:: Static IR drop by workload (r10, SRAMs estimated)
+   :header-rows: 1
+
+   * - workload
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - limit
+   * - idle
+     - 3.48
+     - 0.45%
+     - 0.47%
+     - 2.4%
+   * - quarter load
+     - 11.23
+     - 0.50%
+     - 0.52%
+     - 2.4%
+   * - full load
+     - 32.77
+     - 0.93%
+     - 1.16%
+     - 2.4%
+   * - full load at 1.25 times
+     - 40.96
+     - 1.17%
+     - 1.45%
+     - 3%
+
+The analysis is repeated when the chip fixes the block's position.
 
 Hand-off views
 --------------
@@ -600,7 +660,7 @@ Hand-off views
 ``make views`` builds the views from the routed database into ``views/`` of
 the build folder, and ``make check-views`` reads the LEF and both Liberty
 models back and holds them to the interface's port table and to the
-specification's outline and pin edges.
+specification's outline and pin edges. It passes on the r10 views.
 
 .. list-table::
    :header-rows: 1
@@ -637,24 +697,33 @@ kit's abstract memory models and are estimates.
 Open items
 ----------
 
-The block is not signed off. Sign-off of r07 gives SIGNOFF OPEN with these
-three misses, each of which stands with its figure in the pending list of the
-sign-off configuration:
+The block is not signed off. Sign-off of r10 gives SIGNOFF FAIL, with
+routing, lvs, parasitics, electrical and record failed and slack and clocks
+open. The electrical check failed only on a pending row for slew that no
+longer matched a miss, and that row has since been removed. The record check
+failed on the wire length, which fell by 4% against the recorded figure.
+The three misses below each stand with their figure in the pending list of
+the sign-off configuration:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (r07)
+     - figure (r10)
    * - hold at FF
-     - -3.4 ps on one endpoint, ``command_wdata[110]_reg`` (``cfg_clk``) to
-       ``u_range_a`` write data, in every mode
-   * - slew
-     - 41 to 45 data pins over Liberty's 320 ps, worst 510 ps at SS on
-       ``rank_data[1209]_reg/D``
+     - -3.6 ps on one endpoint, a scan shift path from
+       ``rank_user[146]_reg`` to
+       ``u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI``, in every mode
    * - port registers of ``core_clk``
-     - 4 of 1,463 outside the 44.45 ps window at SS, the farthest 49.9 ps
-       from the mean (31.4 ps at FF, within the window at TT)
+     - 1 of 1,463 outside the 44.45 ps window at SS, 46.3 ps from the mean
+       (``u_utf8.g_group[1].u_group.map[50]_reg``, the first cell of scan
+       chain 7), within the window at TT (29.9 ps) and FF (20.5 ps)
+   * - open nets
+     - ``clock_slew_net15589`` and ``net15590`` are unrouted, so routing, LVS
+       and parasitics fail on them
+
+The slew miss of r07 is closed in r10: no pin is over Liberty's 320 ps in any
+mode or corner, and the worst is 285 ps at SS.
 
 The following are also open:
 
@@ -666,6 +735,6 @@ The following are also open:
 - The IR analysis assumes the bump array position above, which the chip has
   not fixed.
 - A failing macro has been simulated only without delays, in the
-  project's own gate-level run (run record "Memory BIST on the final
-  netlist"). The sign-off's bench has no run with a failing macro.
+  project's own gate-level run and in the sign-off bench's memory-fault run
+  (``+test=memory_fault``), both on the r10 netlist.
 - The Liberty models cover func mode only (see `Timing at the boundary`_).

@@ -88,7 +88,8 @@ and with ``--release``:
 
 .. code-block:: text
 
-   RELEASE_LINE
+   SIGNOFF FAIL mcv (not signed off): 24 passed; failed: routing, lvs, parasitics, slack, clocks;
+   not applicable: frozen, antenna, rebuilt, levels, faults
 
 The project's own checks in the same ``make signoff``:
 
@@ -137,7 +138,7 @@ passes in the project.
      - 0 (worst 285 ps at SS)
    * - core_clk port registers at SS
      - 49.9 ps, 4 over
-     - 46.3 ps, 1 over (30.0 at TT, 20.5 at FF)
+     - 46.3 ps, 1 over (29.9 at TT, 20.5 at FF)
    * - clock-pin slew at TT
      - 42.4 ps
      - 43.9 ps

@@ -33,7 +33,7 @@ figures are in the table below. The block is **not signed off**:
 - The same sign-off on the r10 results with the pending list below and
   `--record`: SIGNOFF OPEN, 23 passed, open routing, lvs, parasitics, slack
   and clocks.
-- `signoff run signoff/mcv.toml --release` on the r10 results: RELEASE_VERDICT.
+- `signoff run signoff/mcv.toml --release` on the r10 results: SIGNOFF FAIL, 24 passed, failed routing, lvs, parasitics, slack and clocks, since a release allows nothing open.
 
 Open items, each in `signoff/pending` with its figure and cause:
 
@@ -56,7 +56,7 @@ FF with extracted parasitics and 5% OCV, in all four modes.
 | core_clk setup, every mode | slack >= 0 at 889 ps | +23.4 ps at SS | r10 |
 | hold, every mode | slack >= 0 | -3.6 ps at FF on one endpoint; +13.6 ps at SS, +1.4 ps at TT | r10 |
 | slew and capacitance | Liberty's 320 ps and 23.04 fF | 0 pins over; worst 285 ps and 16.1 fF | r10 |
-| port registers at core_clk | within 44.45 ps of the mean | 46.3 ps at SS (1 of 1,463), 30.0 ps at TT, 20.5 ps at FF | r10 |
+| port registers at core_clk | within 44.45 ps of the mean | 46.3 ps at SS (1 of 1,463), 29.9 ps at TT, 20.5 ps at FF | r10 |
 | port registers at cfg_clk | within 88.9 ps of the mean | 56.2 ps at SS | r10 |
 | clock-pin slew at TT | at most 60 ps | 43.9 ps | r10 |
 | router violations, DRC, LVS | none | 0 violations, DRC passes (sign-off's sample of the die's windows); LVS fails on the 2 open nets | r10 |
