@@ -165,9 +165,9 @@ r10 database.
 
 The hold miss is a scan shift path, from ``rank_user[146]_reg`` to the
 rank-valid register of rank 5. It held +2.4 ps on the first route's
-extraction and the ECO repaired hold to 5 ps, but its new clock nets had no
-parasitics at that point, and the route from guides moved the endpoint by
-6 ps.
+extraction and the ECO repaired hold to 5 ps, and the route from guides
+moved the endpoint by 6 ps. The repair ran before its new clock nets had any
+parasitics, which is the likely cause; that was not shown.
 
 The late port register is the first cell of scan chain 7, which sign-off
 counts at the ports through ``scan_in[7]``. The flow's own port set left out

@@ -39,7 +39,7 @@ Open items, each in `signoff/pending` with its figure and cause:
 
 | item | figure (r10) | cause |
 |---|---|---|
-| hold at FF, every mode | -3.6 ps on one endpoint, a scan shift path into `u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI` | the ECO's repair saw no parasitics on its new clock nets, and its route from guides moved the endpoint by 6 ps |
+| hold at FF, every mode | -3.6 ps on one endpoint, a scan shift path into `u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI` | the ECO repaired hold to 5 ps, likely without parasitics on its new clock nets (not shown), and its route from guides moved the endpoint by 6 ps |
 | core_clk port registers at SS | 46.3 ps against 44.45 ps, 1 of 1,463 (`u_utf8.g_group[1].u_group.map[50]_reg`, first cell of scan chain 7) | the flow's port set left out `scan_in` and `scan_out`; fixed in `flow/corners.tcl` after r10, not yet run |
 | two open nets (routing, lvs, parasitics) | `clock_slew_net15589`, `net15590` | the ECO made them before incremental global routing started, so the router had no guides for them; fixed in `flow/eco.tcl` after r10, with a check that fails on unrouted nets, not yet run through a whole `make signoff` |
 
