@@ -152,6 +152,51 @@ passes in the project.
      - 0
      - 2
 
+Power and IR by workload
+------------------------
+
+``make signoff`` ran the project's power and IR scripts on the r10 database
+at TT with its extracted parasitics and the gate-level traces of the bench's
+workload, quarter, idle and bist runs on the final netlist. Standard-cell
+power in mW by class and by unit:
+
+.. code-block:: text
+
+                               workload   quarter      idle      bist
+   clock network                  7.703     3.323     1.803     2.508
+   clock gates                    0.275     0.180     0.074     0.104
+   registers                      8.791     2.608     0.423     1.033
+   combinational                  6.017     1.733     0.000     3.362
+   leakage                        0.063     0.065     0.075     0.073
+   total                         22.849     7.909     2.375     7.084
+
+   stream ranks                  14.089     4.000     0.299     0.421
+   classifier                     0.206     0.083     0.002     0.011
+   presence                       0.702     0.303     0.253     1.211
+   enum checker                   2.771     0.799     0.067     0.094
+   UTF-8 checker                  1.924     0.557     0.081     0.085
+   counters and registers         0.760     0.680     0.636     0.655
+   BIST                           0.019     0.016     0.004     0.431
+   SRAM wrappers                  0.236     0.152     0.102     1.736
+   clock trunk                    1.059     0.975     0.924     0.925
+   unassigned                     1.083     0.344     0.008     1.512
+
+SRAM power is an estimate, the specification's per-macro figures at the
+access rates of each run (total 9.92, 3.32, 1.10 and 13.80 mW; idle 0
+enabled cycles on every macro). The split and the per-macro lines are in
+``reports/power_split.txt`` and ``reports/power_sram.txt`` of the build.
+
+The static drop, fed only at the bump pad footprints, is worst on M1 at
+(171.2, 22.4) um on VDD and (4.0, 97.2) um on VSS at full load, 6.53 and
+8.11 mV (0.93% and 1.16%), and 1.17% and 1.45% at 1.25 times full load
+against 3%. The grid is M1 and M2 rails (0.018 um at 0.54 um pitch), M5
+(0.12 um at 5.4 um), M6 (0.288 um at 5.4 um), M7 (0.544 um at 12.5 um), and
+M8 and M9 (1.6 um at 6.25 um), with V6 and V7 arrays of 32 nm cuts at 78 nm
+pitch and V8 arrays of 14 by 14 cuts of 40 nm. The drop map of the full
+case is ``runs/r10_ir_full.png``.
+
+.. image:: r10_ir_full.png
+
 Causes
 ------
 
