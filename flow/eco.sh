@@ -6,8 +6,9 @@ set -euo pipefail
 openroad="openroad -no_init -no_splash -exit -threads $THREADS"
 build=$BUILD_DIR
 reports=$build/reports
-# each round's routing takes most of an hour at 8 threads
-rounds=${ECO_ROUNDS:-1}
+# Each round's routing takes most of an hour at 8 threads. A second round
+# runs only if the first one's routing left a violation.
+rounds=${ECO_ROUNDS:-2}
 
 rm -f "$build"/eco_*.odb "$build"/eco_*.spef "$build"/eco_*.stop "$build"/eco_*_clear.txt \
   "$build"/eco_score.txt "$reports"/eco.txt

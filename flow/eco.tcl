@@ -88,7 +88,10 @@ if {[info exists ::env(ECO_REPORT_ONLY)]} {
   exit
 }
 
-# stop when nothing is left, or when the last round gained nothing
+# Stop when nothing is left, or when the last round, which started from a
+# violation, gained nothing. A round that started clean and whose routing
+# left a new violation (r10: hold +2.4 ps before, -3.6 ps after the route
+# from guides) is followed by another.
 set score [list $electrical [expr {min(0.0, $setup) + min(0.0, $hold)}]]
 set stop ""
 if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [dict size $slow_clocks] == 0} {
@@ -96,7 +99,8 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [dict size $slow_clocks] ==
 } elseif {$round > 1} {
   lassign [read [set in [open $build/eco_score.txt]]] last_electrical last_negative
   close $in
-  if {$electrical > $last_electrical || ($electrical == $last_electrical && [lindex $score 1] <= $last_negative + 0.5)} {
+  set last_clean [expr {$last_electrical == 0 && $last_negative == 0.0}]
+  if {!$last_clean && ($electrical > $last_electrical || ($electrical == $last_electrical && [lindex $score 1] <= $last_negative + 0.5))} {
     set stop "no gain on round [expr {$round - 1}]"
   }
 }
@@ -135,9 +139,13 @@ dict for {net pins} $slow_clocks {
     -buffer_name clock_slew_buffer -net_name clock_slew_net
   puts $log [format "clock net %s: %d register clock pins moved to a buffer at (%.1f, %.1f)" $net [llength $pins] $x $y]
 }
+# Every net is routed again from its guides after the repair, which moved
+# the worst hold endpoint by 6.0 ps in r10 (+2.4 to -3.6 ps at FF); the hold
+# margin of 10 ps covers that shift. Hold is repaired to it wherever it is
+# short, also when no endpoint fails.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 repair_design -slew_margin 10 -cap_margin 10
 
 # only new and resized cells move in legalisation
