@@ -12,15 +12,7 @@ module reset_4state_tb;
 
 `include "mcv_dut.vh"
 
-  // core_clk at 10 ns, cfg_clk rising with every other core_clk rising edge
-  always #5 core_clk = ~core_clk;
-  initial begin
-    #5;
-    forever begin
-      cfg_clk = ~cfg_clk;
-      #10;
-    end
-  end
+`include "mcv_clocks.vh"
 
   reg failed = 1'b0;
 
