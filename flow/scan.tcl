@@ -187,6 +187,47 @@ foreach group [cut $rest 2 $band_sizes] {
   incr band
 }
 
+# The first and last register of a chain become port registers through
+# scan_in and scan_out, and sign-off holds those within a window of the
+# mean clock arrival at SS. A register behind a clock gate can arrive late
+# (u_utf8.g_group[1].u_group.map[50]_reg, 46 ps from the mean in r10), so
+# each end takes the nearest ungated register of the same clock instead,
+# where its chain has one. Chains of gated rank data keep their ends, which
+# met the window in r10.
+proc gated {inst} {
+  return [expr {[llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0}]
+}
+
+proc ungated_end {members from_end} {
+  set indexes [lsearch -all -not -exact $members lockup]
+  if {$from_end} {
+    set indexes [lreverse $indexes]
+  }
+  set end [lindex $indexes 0]
+  set end_inst [lindex $members $end 0]
+  if {![gated $end_inst]} {
+    return $members
+  }
+  set root [clock_root $end_inst]
+  foreach index [lrange $indexes 0 end-1] {
+    set inst [lindex $members $index 0]
+    if {[clock_root $inst] ne $root} {
+      break
+    }
+    if {![gated $inst]} {
+      set entry [lindex $members $index]
+      lset members $index [lindex $members $end]
+      lset members $end $entry
+      puts "scan: [$inst getName] takes the chain end from gated [$end_inst getName]"
+      return $members
+    }
+  }
+  puts "scan: no ungated $root register for the chain end at [$end_inst getName]"
+  return $members
+}
+
+set chains [lmap members $chains {ungated_end [ungated_end $members 0] 1}]
+
 # scan_out ports lose their tie cells
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
