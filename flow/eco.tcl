@@ -60,7 +60,13 @@ foreach entry [register_clock_slews] {
     dict set slow_nets [get_full_name $net] $net
   }
 }
+# A leaf that clocks port registers alone keeps them all. Behind a new
+# buffer, the five stream enable registers of one leaf arrived 29 ps later
+# once routed, which the hold repair did not see without parasitics on the
+# new nets (-11.7 ps at FF into u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI
+# on the r10 database). Sign-off limits clock slew at TT, 60 ps.
 set slow_clocks {}
+set port_leaves {}
 dict for {name net} $slow_nets {
   set others {}
   set ports {}
@@ -75,12 +81,19 @@ dict for {name net} $slow_nets {
       lappend others $pin
     }
   }
-  dict set slow_clocks $name [expr {[llength $others] ? $others : $ports}]
+  if {[llength $others]} {
+    dict set slow_clocks $name $others
+  } else {
+    lappend port_leaves $name
+  }
 }
 
 set log [open $reports/eco.txt a]
 puts $log [format "round %d, before: setup worst %.1f ps (slow), hold worst %.1f ps (fast), slew and capacitance violations %d, clock nets to buffer %d" \
   $round $setup $hold $electrical [dict size $slow_clocks]]
+foreach name $port_leaves {
+  puts $log "clock net $name: over 50 ps at SS, port registers only, left as it is"
+}
 
 if {[info exists ::env(ECO_REPORT_ONLY)]} {
   puts $log "after round [expr {$round - 1}]: figures above"
