@@ -37,63 +37,25 @@ set hold [expr {[worst_slack fast min] * 1e12}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 # A leaf net whose register clock pins reach over 50 ps of slew at SS is
-# split, since sign-off allows 60 ps at TT: a buffer at the centroid takes
-# its other registers, and port registers stay on the leaf driver, whose
-# load falls. Sign-off also counts the registers that drive clock gate
-# enables at the ports. A buffer ahead of four such registers put them
-# outside the port window at SS in r07.
-set at_ports {}
-foreach register [port_registers] {
-  dict set at_ports $register/CLK 1
-}
-foreach pin [get_fanin -to [get_pins -hierarchical */ENA] -startpoints_only -flat] {
-  set name [get_full_name $pin]
-  if {[string first / $name] > 0} {
-    dict set at_ports [string range $name 0 [string last / $name]-1]/CLK 1
-  }
-}
-set slow_nets {}
+# split, since sign-off allows 60 ps at TT. A copy of the leaf driver on the
+# same input net takes the half of the clock pins farther from it, so every
+# register keeps its depth in the tree. A buffer in series put the five
+# stream enable registers, port registers all, 29 ps later once routed, which
+# the hold repair did not see without parasitics on the new nets (-11.7 ps
+# at FF into u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI on the r10
+# database), and four port registers outside the port window at SS in r07.
+set slow_clocks {}
 foreach entry [register_clock_slews] {
   lassign $entry slew name pin
   if {$slew > 50.0} {
-    set net [get_nets -of_objects $pin]
-    dict set slow_nets [get_full_name $net] $net
-  }
-}
-# A leaf that clocks port registers alone keeps them all. Behind a new
-# buffer, the five stream enable registers of one leaf arrived 29 ps later
-# once routed, which the hold repair did not see without parasitics on the
-# new nets (-11.7 ps at FF into u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI
-# on the r10 database). Sign-off limits clock slew at TT, 60 ps.
-set slow_clocks {}
-set port_leaves {}
-dict for {name net} $slow_nets {
-  set others {}
-  set ports {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set pin_name [get_full_name $pin]
-    if {![regexp {/CLK$} $pin_name] || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    if {[dict exists $at_ports $pin_name]} {
-      lappend ports $pin
-    } else {
-      lappend others $pin
-    }
-  }
-  if {[llength $others]} {
-    dict set slow_clocks $name $others
-  } else {
-    lappend port_leaves $name
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set slow_clocks [$net getName] $net
   }
 }
 
 set log [open $reports/eco.txt a]
 puts $log [format "round %d, before: setup worst %.1f ps (slow), hold worst %.1f ps (fast), slew and capacitance violations %d, clock nets to buffer %d" \
   $round $setup $hold $electrical [dict size $slow_clocks]]
-foreach name $port_leaves {
-  puts $log "clock net $name: over 50 ps at SS, port registers only, left as it is"
-}
 
 if {[info exists ::env(ECO_REPORT_ONLY)]} {
   puts $log "after round [expr {$round - 1}]: figures above"
@@ -140,22 +102,61 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
-dict for {net pins} $slow_clocks {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [centre [sta::sta_to_db_pin $pin]] pin_x pin_y
-    set x [expr {$x + $pin_x / [llength $pins]}]
-    set y [expr {$y + $pin_y / [llength $pins]}]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split 0
+dict for {name net} $slow_clocks {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [list $iterm {*}[centre $iterm]]
+    }
   }
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name clock_slew_buffer -net_name clock_slew_net
-  puts $log [format "clock net %s: %d register clock pins moved to a buffer at (%.1f, %.1f)" $net [llength $pins] $x $y]
+  if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
+    error "clock net $name is not driven by a leaf buffer"
+  }
+
+  # cut the loads in two along their longer spread
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  lassign [centre $driver] driver_x driver_y
+  set far ""
+  set far_distance -1.0
+  foreach group [list $low $high] {
+    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $group
+      set far_distance $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+
+  incr split
+  set copy [odb::dbInst_create $block $buffer_master clock_split_$split]
+  set copy_net [odb::dbNet_create $block clock_split_net_$split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {round($far_x * $dbu)}] [expr {round($far_y * $dbu)}]
+  $copy setPlacementStatus PLACED
+  puts $log [format "clock net %s: %d of %d clock pins moved to a copy of %s at (%.1f, %.1f)" \
+    $name [llength $far] [llength $loads] [$driver getName] $far_x $far_y]
 }
-# Every net is routed again from its guides after the repair, which moved
-# the worst hold endpoint by 6.0 ps in r10 (+2.4 to -3.6 ps at FF); the hold
-# margin of 10 ps covers that shift. Hold is repaired to it wherever it is
-# short, also when no endpoint fails.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
