@@ -142,8 +142,8 @@ dict for {name net} $slow_clocks {
   }
 
   incr split
-  set copy [odb::dbInst_create $block $buffer_master clock_split_$split]
-  set copy_net [odb::dbNet_create $block clock_split_net_$split]
+  set copy [odb::dbInst_create $block $buffer_master clock_split_${round}_$split]
+  set copy_net [odb::dbNet_create $block clock_split_net_${round}_$split]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
   [$copy findITerm Y] connect $copy_net
