@@ -157,8 +157,13 @@ dict for {name net} $slow_clocks {
   puts $log [format "clock net %s: %d of %d clock pins moved to a copy of %s at (%.1f, %.1f)" \
     $name [llength $far] [llength $loads] [$driver getName] $far_x $far_y]
 }
+
+# Every net is routed again from its guides after the repair, which moved
+# worst slack by 6.0 ps both ways (hold +2.4 to -3.6 ps at FF in r10, setup
+# +7.1 to +1.1 ps at SS in r12), so both margins are 10 ps. Each side is
+# repaired to its margin wherever it is short, also when nothing fails.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 repair_design -slew_margin 10 -cap_margin 10
 
