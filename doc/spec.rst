@@ -743,6 +743,11 @@ macro capture values that scan controls. ``scan_in``, ``scan_out``,
 ``scan_en`` and ``test_mode`` are ports of the RTL, and ``scan_out`` is tied
 low until the chains are stitched after placement.
 
+The first and last flip-flop of a chain are port registers through
+``scan_in`` and ``scan_out``, so they must lie within the port window of
+their clock. Each chain end is therefore an ungated flip-flop wherever the
+chain holds one, because a gated branch of the tree can arrive late.
+
 .. _spec-power:
 
 Power plan

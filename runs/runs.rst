@@ -118,3 +118,23 @@ specification's uncertainty. Area is standard cells and macros.
      - 0 (router), DRC pass, 2 open nets
      - 13,531
      - :doc:`r10_release`
+   * - r11
+     - cf9ec00
+     - ``make signoff`` from a clean checkout, stopped in routing; ECO trial on the r10 route database
+     - +32.8 at global route; ECO trial +14.8
+     - 0
+     - ECO trial -11.7 (FF)
+     - 0
+     - not reached
+     - n/a
+     - :doc:`r11_chain_ends`
+   * - r12
+     - fba3c51, ECO at 29a8c79
+     - ``make signoff`` from a clean checkout to routing, ECO round 1; round 2 stopped, database completed by hand
+     - 0 (worst +1.1)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 (router), DRC pass, no open net
+     - 13,476
+     - :doc:`r12_clean_route`

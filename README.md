@@ -17,66 +17,66 @@ in [doc/interface.rst](doc/interface.rst), what chip integration needs is in
 [doc/integration.rst](doc/integration.rst), and the run records are in
 [runs/](runs/runs.rst).
 
-## Release 1.0
+## Release and sign-off state
 
-Release 1.0 is the block that commit 7241dd9 builds. Run r10 built it with
-`make views` and `make signoff` from a clean checkout (started at 73c0921
-and brought to 7241dd9 before the ECO stage, see the run record), and its
-figures are in the table below. The block is **not signed off**:
+Release 1.0 is the block that commit 7241dd9 builds (run r10, not signed
+off, runs/r10_release.rst).
 
-- `make signoff` (r10): SIGNOFF FAIL, with routing, lvs, parasitics,
-  electrical and record failed and slack and clocks open. Of the project's
-  own checks the floorplan, four-state reset, scan shift, power, IR,
-  design-figure, view-readback and gate-level BIST checks passed, and the
-  clock-skew report failed, because one of the open nets is a clock net
-  without parasitics.
-- The same sign-off on the r10 results with the pending list below and
-  `--record`: SIGNOFF OPEN, 23 passed, open routing, lvs, parasitics, slack
-  and clocks.
-- `signoff run signoff/mcv.toml --release` on the r10 results: SIGNOFF FAIL, 24 passed, failed routing, lvs, parasitics, slack and clocks, since a release allows nothing open.
+The latest layout is r12 (runs/r12_clean_route.rst). A clean `make signoff`
+of fba3c51 built it up to detailed routing, and the ECO's first round ran at
+29a8c79. Its second round stopped on a naming error in the new ECO code
+(fixed in b36a87d), so the round 1 database was completed by hand with
+`flow/eco_fill.tcl` and `make -o eco signoff`. On that database:
 
-Open items, each in `signoff/pending` with its figure and cause:
+- `signoff run signoff/mcv.toml -D build=... --record` from the project,
+  with `signoff/pending` empty: **SIGNOFF PASS**, 28 passed.
+- `signoff run ... --release`: see the r12 record.
+- `make -o eco signoff` in the clone: SIGNOFF FAIL, because the five r10
+  rows still stood in `signoff/pending` with nothing left under them, and
+  the record check saw setup move from +23.4 to +1.1 ps. Every project check
+  passed: floorplan, four-state reset, scan shift, power ratios, IR, design
+  figures, clock skew, view readback and gate-level BIST.
 
-| item | figure (r10) | cause |
-|---|---|---|
-| hold at FF, every mode | -3.6 ps on one endpoint, a scan shift path into `u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI` | the ECO repaired hold to 5 ps, likely without parasitics on its new clock nets (not shown), and its route from guides moved the endpoint by 6 ps |
-| core_clk port registers at SS | 46.3 ps against 44.45 ps, 1 of 1,463 (`u_utf8.g_group[1].u_group.map[50]_reg`, first cell of scan chain 7) | the flow's port set left out `scan_in` and `scan_out`; fixed in `flow/corners.tcl` after r10, not yet run |
-| two open nets (routing, lvs, parasitics) | `clock_slew_net15589`, `net15590` | the ECO made them before incremental global routing started, so the router had no guides for them; fixed in `flow/eco.tcl` after r10, with a check that fails on unrouted nets, not yet run through a whole `make signoff` |
+The block is still **not signed off by a clean run**. The current commit's
+ECO repairs setup and hold to 10 ps and would run a second round on this
+database (one clock pin at 52.7 ps at SS), so a clean `make signoff` of it
+gives another database, which has not been run. Setup on the r12 database
+holds by only 1.1 ps at SS.
 
-The record check failed because the wire length fell by 4% against the r07
-row of `runs/signoff.csv`, which was then recorded again from r10.
+`signoff/pending` is empty, and `runs/signoff.csv` was recorded from the
+r12 database.
 
 ## Targets and results
 
-Figures are from r10 unless the row says otherwise. Timing is at SS, TT and
+Figures are from r12 (the round 1 database) unless the row says otherwise. Timing is at SS, TT and
 FF with extracted parasitics and 5% OCV, in all four modes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, every mode | slack >= 0 at 889 ps | +23.4 ps at SS | r10 |
-| hold, every mode | slack >= 0 | -3.6 ps at FF on one endpoint; +13.6 ps at SS, +1.4 ps at TT | r10 |
-| slew and capacitance | Liberty's 320 ps and 23.04 fF | 0 pins over; worst 285 ps and 16.1 fF | r10 |
-| port registers at core_clk | within 44.45 ps of the mean | 46.3 ps at SS (1 of 1,463), 29.9 ps at TT, 20.5 ps at FF | r10 |
-| port registers at cfg_clk | within 88.9 ps of the mean | 56.2 ps at SS | r10 |
-| clock-pin slew at TT | at most 60 ps | 43.9 ps | r10 |
-| router violations, DRC, LVS | none | 0 violations, DRC passes (sign-off's sample of the die's windows); LVS fails on the 2 open nets | r10 |
-| latency, ingress pin to egress pin | at most 9 cycles | 9 | bench, r10 |
-| chunk rate at full load | 1.0 | 1.000 | bench, r10 |
-| enum values per cycle | at least 4 | 8.000 (`CHECK_LANES` 8) | bench, r10 |
-| die area | at most 23,470 um2 | 23,468 um2 (187.33 by 125.28 um) | r10 |
-| starting utilization | 53% | 53.0% (55.8% placed, 59.8% routed with taps and buffers) | r10 |
-| placed instances | about 50,000 | 48,982 without fill, taps included (flow report) | r10 |
-| SLVT share | at most 32% of instances | 0.2% | r10 |
-| core_clk and cfg_clk insertion at SS | balanced to each other | 339.3 and 362.2 ps mean; skew 94.8 ps among registers | r10 |
-| static IR drop at full load | at most 2.4% (3% at 1.25 times) | 1.85% VDD, 1.99% VSS fed at the bump pads | r10 |
-| idle standard-cell power | at most 15% of full load | 10.4% (2.38 of 22.85 mW) | r10 |
-| quarter-load standard-cell power | at most 40% of full load | 34.6% (7.91 mW) | r10 |
-| SRAM enables in the idle window | none | 0 | r10 |
-| BIST power | below full load | 63.7% of full load, cells and SRAM | r10 |
-| static IR drop, project's analysis | 2.4% (3% at 1.25 times) | full load 0.93% VDD, 1.16% VSS; 1.25 times 1.17%, 1.45%; idle and quarter under 0.53% | r10 |
-| memory BIST on the final netlist | passes, and a forced fault is reported | passes (sign-off gatesim, and the project's gate-level run with a fault on `u_range_a`) | r10, runs/bist_gate.rst |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (default draw), 28 of 30 with `--seed 4` | r10 |
-| coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | r10 |
+| core_clk setup, every mode | slack >= 0 at 889 ps | +1.1 ps at SS (r10: +23.4 ps) | r12 |
+| hold, every mode | slack >= 0 | +6.6 ps at FF, +17.0 ps at TT, +26.1 ps at SS | r12 |
+| slew and capacitance | Liberty's 320 ps and 23.04 fF | 0 pins over; worst 294 ps and 16.0 fF | r12 |
+| port registers at core_clk | within 44.45 ps of the mean | 29.5 ps at SS, 19.9 ps at TT, 14.3 ps at FF (1,458 registers) | r12 |
+| port registers at cfg_clk | within 88.9 ps of the mean | 25.5 ps at SS | r12 |
+| clock-pin slew at TT | at most 60 ps | 47.1 ps | r12 |
+| router violations, DRC, LVS | none | 0 violations, DRC passes (sign-off's sample of the die's windows), LVS passes, no open net | r12 |
+| latency, ingress pin to egress pin | at most 9 cycles | 9 | bench, r12 |
+| chunk rate at full load | 1.0 | 1.000 | bench, r12 |
+| enum values per cycle | at least 4 | 8.000 (`CHECK_LANES` 8) | bench, r12 |
+| die area | at most 23,470 um2 | 23,468 um2 (187.33 by 125.28 um) | r12 |
+| starting utilization | 53% | 53.0% (55.8% placed, 59.6% routed with taps and buffers) | r12 |
+| placed instances | about 50,000 | 48,288 without fill, taps included (flow report after the ECO) | r12 |
+| SLVT share | at most 32% of instances | 0.2% (75 cells before the ECO) | r12 |
+| core_clk and cfg_clk insertion at SS | balanced to each other | 335.9 and 343.6 ps mean; skew 95.5 ps among core_clk registers, 113.4 ps with the SRAM clock pins | r12 |
+| static IR drop at full load | at most 2.4% (3% at 1.25 times) | 1.99% worst, fed at the bump pads (sign-off) | r12 |
+| idle standard-cell power | at most 15% of full load | 10.4% (2.37 of 22.83 mW) | r12 |
+| quarter-load standard-cell power | at most 40% of full load | 34.6% (7.90 mW) | r12 |
+| SRAM enables in the idle window | none | 0 | r12 |
+| BIST power | below full load | 63.8% of full load, cells and SRAM | r12 |
+| static IR drop, project's analysis | 2.4% (3% at 1.25 times) | full load 0.93% VDD, 1.15% VSS; 1.25 times 1.17%, 1.43% | r12 |
+| memory BIST on the final netlist | passes, and a forced fault is reported | passes (sign-off gatesim, and the project's gate-level run with a fault on `u_range_a`) | r12, runs/bist_gate.rst |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (default draw, r12), 28 of 30 with `--seed 4` (r10) | r12 |
+| coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | r12 |
 
 Power figures are at TT with extracted parasitics. SRAM power is an
 estimate: the project's script scales the specification's per-macro figures
@@ -93,19 +93,26 @@ coverage in CI, the constraints of all four modes, the flow from synthesis
 to GDS with layer RC and repair margins taken from a routed correlation
 (runs/r08), the hand-off views with their readback, power and IR reports of
 three workloads, gate-level BIST with a forced fault, and the integration
-notes. In r10 every data pin is within its slew limit and setup holds by
-23.4 ps, both of which missed in r07.
+notes. On the r12 database every sign-off class is met: hold at every
+corner, the core_clk port window at SS (the scan chain ends are now ungated
+registers), no open net, and the clock-slew split of the ECO no longer
+makes any register later in the tree (runs/r11_chain_ends.rst).
 
-Open: the three items above. The next run goes from the clock tree with the
-two fixes that landed after r10. The ECO routes every net again from its
-guides, because an incremental route lost pin access across router worker
-boundaries (runs/r09); that costs about an hour a round.
+Open: a clean `make signoff` of the current commit, whose ECO runs a second
+round with 10 ps margins on setup and hold. Setup on r12 holds by 1.1 ps,
+because the route from guides takes up to 6 ps of slack either way after
+the repair. The ECO routes every net again from its guides, because an
+incremental route lost pin access across router worker boundaries
+(runs/r09); that costs about an hour a round. `doc/integration.rst` and
+`doc/design_review.rst` still give the r10 figures.
 
 Known weaknesses: the counter bit-24 mutant of the `--seed 4` draw and the
 table sequencer's capture flag after a write survive, because no short run
 reaches them. The global-route estimate still overstates wire capacitance by
 about 30% (runs/r08). Sign-off's DRC runs on its own sample of the die's
-windows.
+windows. The r12 figures come from a database that the ECO stage did not
+finish itself (its round 1, completed by hand), and sign-off's lock check
+runs only in the project folder, so the PASS verdict was taken there.
 
 ## RTL freeze and outline
 
