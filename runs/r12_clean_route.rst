@@ -101,7 +101,11 @@ with ``signoff/pending`` emptied and ``--record``, which wrote
    PASS  lock         2 of 2 items passed, 0 s
    SIGNOFF PASS mcv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-RELEASE_LINE
+and with ``--release``, which allows nothing open and compares the record:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The project's checks in the clone's ``make -o eco signoff`` all passed:
 

@@ -30,7 +30,8 @@ of fba3c51 built it up to detailed routing, and the ECO's first round ran at
 
 - `signoff run signoff/mcv.toml -D build=... --record` from the project,
   with `signoff/pending` empty: **SIGNOFF PASS**, 28 passed.
-- `signoff run ... --release`: see the r12 record.
+- `signoff run ... --release` on the same database: **SIGNOFF PASS**, 29
+  passed.
 - `make -o eco signoff` in the clone: SIGNOFF FAIL, because the five r10
   rows still stood in `signoff/pending` with nothing left under them, and
   the record check saw setup move from +23.4 to +1.1 ps. Every project check
