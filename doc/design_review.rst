@@ -115,10 +115,11 @@ at 0. "Both netlists" below means these two gate-level runs.
      - Every register on a port path sits behind gates of one depth and is
        balanced as one group.
      - post-CTS clock arrival report at SS and FF, and sign-off's
-       ``port_skew_ns`` on the routed design (run r10). Open: within the
-       window at TT (29.9 ps) and FF (20.5 ps), but 46.3 ps at SS against
+       ``port_skew_ns`` on the routed design. In r10, 46.3 ps at SS against
        44.45 ps on 1 of 1,463 port registers (the first cell of scan chain
-       7), listed as a miss
+       7, behind a clock gate). Each chain end is now an ungated register
+       where the chain has one, and r12 is within the window at SS
+       (29.5 ps), TT (19.9 ps) and FF (14.3 ps)
    * - DR10
      - At about 1.3 W/mm2 the grid is near the 2.4% limit, and the presence
        macros clustered on one edge reached 2.7 to 4.7 W/mm2 locally.
@@ -177,13 +178,12 @@ at 0. "Both netlists" below means these two gate-level runs.
        outline is frozen.
      - IR analysis fed only at the shared bump array, run r03 on the placed design and sign-off's IR check on the routed design (run r10), both pass
 
-Sign-off of run r10 leaves three misses open, each in the sign-off's pending
-list with its figure. Hold misses by 3.6 ps at FF on one endpoint in every
-mode, a scan shift path from ``rank_user[146]_reg`` to
-``u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI``, which no row of this
-review concerns. One port register, the first cell of scan chain 7, lies
-46.3 ps from the mean at SS (DR9). Two nets that the ECO stage added are
-unrouted, so routing, LVS and parasitics fail on them. The slew miss of r07
-is closed: no pin is over Liberty's 320 ps, and the worst is 285 ps at SS.
-The fixes for the port register and the open nets landed after r10 and have
-not yet been run through layout.
+Sign-off of run r10 left three misses open: hold by 3.6 ps at FF on a scan
+shift path into ``u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI``,
+which no row of this review concerns, the port register of DR9, and two
+unrouted nets from the ECO stage. On the r12 database (its ECO's first
+round, completed by hand) all three are met: hold is +6.6 ps at FF, the
+port window holds at every corner, and no net is open. The sign-off gives
+SIGNOFF PASS there, with nothing pending. A clean ``make signoff`` of the
+current flow, whose ECO runs a second round, has not been run. The other
+figures of this review are from r10.

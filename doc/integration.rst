@@ -697,33 +697,16 @@ kit's abstract memory models and are estimates.
 Open items
 ----------
 
-The block is not signed off. Sign-off of r10 gives SIGNOFF FAIL, with
-routing, lvs, parasitics, electrical and record failed and slack and clocks
-open. The electrical check failed only on a pending row for slew that no
-longer matched a miss, and that row has since been removed. The record check
-failed on the wire length, which fell by 4% against the recorded figure.
-The three misses below each stand with their figure in the pending list of
-the sign-off configuration:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure (r10)
-   * - hold at FF
-     - -3.6 ps on one endpoint, a scan shift path from
-       ``rank_user[146]_reg`` to
-       ``u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI``, in every mode
-   * - port registers of ``core_clk``
-     - 1 of 1,463 outside the 44.45 ps window at SS, 46.3 ps from the mean
-       (``u_utf8.g_group[1].u_group.map[50]_reg``, the first cell of scan
-       chain 7), within the window at TT (29.9 ps) and FF (20.5 ps)
-   * - open nets
-     - ``clock_slew_net15589`` and ``net15590`` are unrouted, so routing, LVS
-       and parasitics fail on them
-
-The slew miss of r07 is closed in r10: no pin is over Liberty's 320 ps in any
-mode or corner, and the worst is 285 ps at SS.
+The views and figures of these notes are from r10, which is not signed
+off: its sign-off left hold at FF (-3.6 ps on one scan shift path), one
+``core_clk`` port register at SS (46.3 ps against 44.45 ps) and two open
+nets from the ECO stage. On the later r12 database (its ECO's first round,
+completed by hand) all three are met, with hold +6.6 ps at FF, the
+``core_clk`` port window within 29.5 ps at SS and no open net, and the
+sign-off gives SIGNOFF PASS there with nothing pending. Setup on r12 holds
+by 1.1 ps at SS. r12's views were written and passed the readback check,
+but the figures of these notes have not been brought over to them, and a
+clean ``make signoff`` of the current flow has not been run.
 
 The following are also open:
 
