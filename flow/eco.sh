@@ -11,7 +11,7 @@ reports=$build/reports
 rounds=${ECO_ROUNDS:-2}
 
 rm -f "$build"/eco_*.odb "$build"/eco_*.spef "$build"/eco_*.stop "$build"/eco_*_clear.txt \
-  "$build"/eco_score.txt "$reports"/eco.txt
+  "$build"/eco_score.txt "$build"/eco_measure_*.txt "$reports"/eco.txt
 cp "$build/route.odb" "$build/eco_0.odb"
 
 last=0
@@ -62,5 +62,24 @@ if [ ! -f "$build/eco_$((last + 1)).stop" ]; then
   EXTRACT_STAGE=eco_$last $openroad flow/extract.tcl > "$reports/eco_final_extract.log" 2>&1
   ECO_ROUND=$((last + 1)) ECO_REPORT_ONLY=1 $openroad flow/eco.tcl > "$reports/eco_final_report.log" 2>&1
 fi
-ECO_LAST=$last $openroad flow/eco_fill.tcl > "$reports/eco_fill.log" 2>&1
-echo "eco: final database from round $last" >> "$reports/eco.txt"
+# A round's routing from guides can leave it worse than the round before
+# (slack moved 6 ps either way in r10 and r12), so the stage keeps the best
+# database of rounds 0 (the route) to $last, read by the round after it:
+# fewest slew and capacitance violations, then least negative slack (setup
+# at SS plus hold at FF), then fewest clock nets over 50 ps at SS, then the
+# later round.
+for k in $(seq 0 "$last"); do
+  if [ ! -s "$build/eco_measure_$((k + 1)).txt" ]; then
+    echo "eco: no figures for the database of round $k" >&2
+    exit 1
+  fi
+done
+best=$(for k in $(seq 0 "$last"); do
+  echo "$k $(cat "$build/eco_measure_$((k + 1)).txt")"
+done | awk 'NF != 5 { print "bad"; exit } { neg = ($2 < 0 ? $2 : 0) + ($3 < 0 ? $3 : 0); printf "%d %d %.3f %d\n", $1, $4, -neg, $5 }' |
+  sort -k2,2n -k3,3g -k4,4n -k1,1nr | head -n 1 | cut -d' ' -f1)
+case "$best" in
+  ''|*[!0-9]*) echo "eco: cannot rank the rounds' figures" >&2; exit 1 ;;
+esac
+ECO_LAST=$best $openroad flow/eco_fill.tcl > "$reports/eco_fill.log" 2>&1
+echo "eco: final database from round $best of rounds 0 to $last" >> "$reports/eco.txt"

@@ -3,7 +3,9 @@
 # that the repair leaves alone are locked while the new and resized ones are
 # legalised, and the nets whose pins changed lose their wires, for
 # flow/eco_route.tcl. A round with nothing to repair, or one that did not
-# improve on the round before, writes a stop file instead.
+# improve on the round before, writes a stop file instead. Every round, and
+# the report-only pass after the last, writes the figures of the database it
+# read to eco_measure_<round>.txt.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -52,6 +54,12 @@ foreach entry [register_clock_slews] {
     dict set slow_clocks [$net getName] $net
   }
 }
+
+# figures of the database this round starts from, for flow/eco.sh to keep
+# the best database of all rounds
+set out [open $build/eco_measure_$round.txt w]
+puts $out [format "%.3f %.3f %d %d" $setup $hold $electrical [dict size $slow_clocks]]
+close $out
 
 set log [open $reports/eco.txt a]
 puts $log [format "round %d, before: setup worst %.1f ps (slow), hold worst %.1f ps (fast), slew and capacitance violations %d, clock nets to buffer %d" \
