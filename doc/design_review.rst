@@ -7,8 +7,9 @@ are faults of the plan and rows R1 to R4 faults of the specification. Every
 fix is part of the specification, and no requirement was eased.
 
 A bench test named as passing passed on the RTL in ``signoff run --only
-bench`` at commit 6173170 and again in the full sign-off of run r10, the
-release 1.0 build. In r10 the sign-off's gate-level simulation ran every
+bench`` at commit 6173170 and again in the full sign-off of run r14, the
+clean ``make signoff`` of commit 75e83fc. In r14 the sign-off's gate-level
+simulation ran every
 bench test, twelve runs including the memory-fault run, on the synthesized
 netlist and on the final routed netlist, each from three random initial
 states and from all ones, and every run passed. It uses functional cell
@@ -34,7 +35,7 @@ at 0. "Both netlists" below means these two gate-level runs.
        egress register and the counters one cycle behind it. Latency is the
        number of ranks from pin to pin.
      - ``workload`` (``latency_cycles`` = 9), passes on the RTL and both
-       netlists (run r10). The bench fails a chunk that does not leave
+       netlists (run r14). The bench fails a chunk that does not leave
        exactly 9 cycles after it entered, and the final netlist gives 9 from
        every initial state.
    * - DR2
@@ -45,7 +46,7 @@ at 0. "Both netlists" below means these two gate-level runs.
      - high
      - The read address is compared with every held write address, two for
        a ``som``, and the newest match is taken.
-     - ``errors``, passes on the RTL and both netlists (run r10)
+     - ``errors``, passes on the RTL and both netlists (run r14)
    * - DR3
      - After BIST the tables and the presence stack held test patterns, and
        checking resumed against them at once.
@@ -54,7 +55,7 @@ at 0. "Both netlists" below means these two gate-level runs.
        software after reloading. BIST start also clears every open bit and
        UTF-8 state, and a context is checked again from its next level-0
        ``som``.
-     - ``bist``, passes on the RTL and both netlists (run r10)
+     - ``bist``, passes on the RTL and both netlists (run r14)
    * - DR4
      - A table write waiting for a slot lived on the core side, which only
        ``core_rst_n`` reset. A minimum ``cfg_rst_n`` ended before the write
@@ -65,7 +66,7 @@ at 0. "Both netlists" below means these two gate-level runs.
        access. The slave accepts nothing until the sequencer is idle.
      - ``reset_cfg``, ``reset_core``, ``reset_both`` (a reset at every
        core-cycle offset of a table write under full load), pass on the RTL
-       and both netlists (run r10)
+       and both netlists (run r14)
    * - DR5
      - Counters and causes on ``cfg_clk`` missed errors that were high for
        one core cycle between two cfg edges, and a one-cycle command was seen
@@ -76,7 +77,7 @@ at 0. "Both netlists" below means these two gate-level runs.
        levels held until acknowledged.
      - ``errors``, passes on the RTL and both netlists, and sign-off's
        crossings check passes with the two clocks related and timed
-       together (run r10)
+       together (run r14)
    * - DR6
      - With 4 lanes, words 4 to 7 of a packed-enum chunk went unchecked, a
        half-kept word was neither checked nor flagged, and the parser could
@@ -85,7 +86,7 @@ at 0. "Both netlists" below means these two gate-level runs.
      - A packed-enum chunk carries at most ``CHECK_LANES`` words and a kept
        byte count that is a multiple of 4, else it is a framing error.
        ``CHECK_LANES`` is readable in ``CAPABILITY``.
-     - ``errors``, passes on the RTL and both netlists (run r10), at
+     - ``errors``, passes on the RTL and both netlists (run r14), at
        ``CHECK_LANES`` 8. Every recorded run is at 8 lanes, where no chunk
        can carry more words than lanes, so that case is not exercised.
    * - DR7
@@ -96,7 +97,7 @@ at 0. "Both netlists" below means these two gate-level runs.
      - The open bits and every check that reads them sit in the presence
        unit's R5 loop. The classifier checks only rules that depend on the
        chunk alone.
-     - ``errors``, passes on the RTL and both netlists (run r10)
+     - ``errors``, passes on the RTL and both netlists (run r14)
    * - DR8
      - An enum entry spans both range macros, and a command wrote only one.
        Between the two commits a live enum held a mixed entry and flagged
@@ -104,10 +105,11 @@ at 0. "Both netlists" below means these two gate-level runs.
      - medium
      - Eight data words, and both range macros written in one slot by one
        command.
-     - ``table_live``, passes on the RTL and both netlists (run r10). Hold
+     - ``table_live``, passes on the RTL and both netlists (run r14). Hold
        on this write path (``command_wdata[110]_reg`` to ``u_range_a`` write
        data), which the gate-level runs cannot show, missed by 3.4 ps at FF
-       in r07 and holds by +19.6 ps at FF in r10.
+       in r07 and holds by +26.4 ps at FF in r14, where the worst hold into
+       the ``u_range_a`` write data is +20.5 ps.
    * - DR9
      - Port registers at different gating depths on edges about 200 um apart
        could not meet the port-register window of 5% of the period (44 ps).
@@ -118,8 +120,8 @@ at 0. "Both netlists" below means these two gate-level runs.
        ``port_skew_ns`` on the routed design. In r10, 46.3 ps at SS against
        44.45 ps on 1 of 1,463 port registers (the first cell of scan chain
        7, behind a clock gate). Each chain end is now an ungated register
-       where the chain has one, and r12 is within the window at SS
-       (29.5 ps), TT (19.9 ps) and FF (14.3 ps)
+       where the chain has one, and r14 is within the window at SS
+       (30.0 ps), TT (20.4 ps) and FF (14.7 ps)
    * - DR10
      - At about 1.3 W/mm2 the grid is near the 2.4% limit, and the presence
        macros clustered on one edge reached 2.7 to 4.7 W/mm2 locally.
@@ -127,16 +129,16 @@ at 0. "Both netlists" below means these two gate-level runs.
      - Bumps feed the M9 straps at their pad footprint, the presence banks
        are split between the north and south edges, and IR is analysed on the
        first placed design before the outline is frozen.
-     - IR analysis of the placed design with bump sources, 0.66% VDD and 0.84% VSS against 2.4% (run r03); sign-off's drop on the routed design fed at the 42 pad-footprint points of each rail, 1.85% VDD and 1.99% VSS, passes (run r10)
+     - IR analysis of the placed design with bump sources, 0.66% VDD and 0.84% VSS against 2.4% (run r03); sign-off's drop on the routed design fed at the 42 pad-footprint points of each rail, 1.85% VDD and 1.99% VSS, passes (run r14)
    * - DR11
      - BIST on all 11 macros at once drew about 2.5 times the full-load SRAM
        power, above the power at which the grid is signed off.
      - medium
      - BIST tests three groups of macros in turn, keeping its SRAM power
        below full load.
-     - ``bist`` passes on the RTL and both netlists (run r10). BIST
-       standard-cell and SRAM power is 63.7% of full load (project power
-       script, run r10).
+     - ``bist`` passes on the RTL and both netlists (run r14). BIST
+       standard-cell and SRAM power is 63.8% of full load (project power
+       script, run r14).
    * - DR12
      - ``enum_values_per_cycle`` over the mixed workload reported the traffic
        mix, not the checker's capacity.
@@ -144,7 +146,7 @@ at 0. "Both netlists" below means these two gate-level runs.
      - The figure is counted over a phase of back-to-back packed-enum
        chunks.
      - ``workload`` (``enum_values_per_cycle`` = 8), passes on the RTL and
-       both netlists (run r10)
+       both netlists (run r14)
    * - R1
      - ``bist_mode`` was held by case analysis in func as well as bist, so
        its path into the block was never timed.
@@ -154,21 +156,21 @@ at 0. "Both netlists" below means these two gate-level runs.
      - func-mode timing of the ``bist_mode`` input register. ``signoff run
        --early`` finds it constrained at placement, and on the routed design
        its setup at SS and hold at every corner are met, with every input
-       constrained (sign-off, run r10).
+       constrained (sign-off, run r14).
    * - R2
      - Enum bounds had no stated signedness and no encoding for an unused
        pair, so the model and the RTL could differ.
      - medium
      - Bounds are signed 32-bit and inclusive. A pair with lo greater than
        hi admits nothing.
-     - ``errors``, passes on the RTL and both netlists (run r10)
+     - ``errors``, passes on the RTL and both netlists (run r14)
    * - R3
      - The effect of a framing error on the level state was not stated.
      - medium
      - A ``som`` always reloads its level and closes deeper levels, and an
        ``eom`` closes its own and deeper levels, even when the chunk is
        flagged.
-     - ``errors``, passes on the RTL and both netlists (run r10)
+     - ``errors``, passes on the RTL and both netlists (run r14)
    * - R4
      - The grid plan gave each rail its own 50 um bump array, twice the bumps
        that the chip provides, so the IR analysis was optimistic.
@@ -176,14 +178,12 @@ at 0. "Both netlists" below means these two gate-level runs.
      - One shared 50 um array with VDD and VSS alternating. IR analysis is
        fed only there, and the straps are sized on that basis before the
        outline is frozen.
-     - IR analysis fed only at the shared bump array, run r03 on the placed design and sign-off's IR check on the routed design (run r10), both pass
+     - IR analysis fed only at the shared bump array, run r03 on the placed design and sign-off's IR check on the routed design (run r14), both pass
 
 Sign-off of run r10 left three misses open: hold by 3.6 ps at FF on a scan
 shift path into ``u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI``,
 which no row of this review concerns, the port register of DR9, and two
-unrouted nets from the ECO stage. On the r12 database (its ECO's first
-round, completed by hand) all three are met: hold is +6.6 ps at FF, the
-port window holds at every corner, and no net is open. The sign-off gives
-SIGNOFF PASS there, with nothing pending. A clean ``make signoff`` of the
-current flow, whose ECO runs a second round, has not been run. The other
-figures of this review are from r10.
+unrouted nets from the ECO stage. All three are met in r14, whose sign-off
+gives SIGNOFF PASS with nothing pending. The figures of DR10 and R4 from
+the placed design are from r03, and every other figure of this review is
+from r14.

@@ -138,3 +138,23 @@ specification's uncertainty. Area is standard cells and macros.
      - 0 (router), DRC pass, no open net
      - 13,476
      - :doc:`r12_clean_route`
+   * - r13
+     - 75e83fc
+     - ``make signoff`` from a clean checkout, ended by a machine restart in the ECO's round 1
+     - +35.6 at global route
+     - 0
+     - +14.9 at global route
+     - 0
+     - not reached
+     - n/a
+     - :doc:`r14_clean_signoff`
+   * - r14
+     - 75e83fc
+     - ``make signoff`` from a clean checkout, GDS, full sign-off and the project's checks, in one run
+     - 0 (worst +16.1)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (router), DRC pass, no open net
+     - 13,587
+     - :doc:`r14_clean_signoff`

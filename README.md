@@ -22,62 +22,53 @@ in [doc/interface.rst](doc/interface.rst), what chip integration needs is in
 Release 1.0 is the block that commit 7241dd9 builds (run r10, not signed
 off, runs/r10_release.rst).
 
-The latest layout is r12 (runs/r12_clean_route.rst). A clean `make signoff`
-of fba3c51 built it up to detailed routing, and the ECO's first round ran at
-29a8c79. Its second round stopped on a naming error in the new ECO code
-(fixed in b36a87d), so the round 1 database was completed by hand with
-`flow/eco_fill.tcl` and `make -o eco signoff`. On that database:
+The signed-off layout is r14 (runs/r14_clean_signoff.rst): one `make
+signoff` of commit 75e83fc in a fresh clone with an empty build folder, from
+synthesis through the ECO's two rounds, the GDS, the views, the sign-off and
+the project's checks, without a stop or a hand step. On its database:
 
-- `signoff run signoff/mcv.toml -D build=... --record` from the project,
-  with `signoff/pending` empty: **SIGNOFF PASS**, 28 passed.
-- `signoff run ... --release` on the same database: **SIGNOFF PASS**, 29
-  passed.
-- `make -o eco signoff` in the clone: SIGNOFF FAIL, because the five r10
-  rows still stood in `signoff/pending` with nothing left under them, and
-  the record check saw setup move from +23.4 to +1.1 ps. Every project check
-  passed: floorplan, four-state reset, scan shift, power ratios, IR, design
-  figures, clock skew, view readback and gate-level BIST.
+- `make signoff` in the clone: **SIGNOFF PASS**, 28 passed, and every project
+  check passed (`make signoff: every step passed`).
+  The lock check does not apply outside the project folder.
+- `signoff run signoff/mcv.toml -D build=<clone>/build/mcv --record` from
+  the project, with `signoff/pending` empty: **SIGNOFF PASS**, 28 passed.
+  It wrote `runs/signoff.csv` from this database.
+- `signoff run ... --release` on the same database, which allows nothing
+  open and compares the record: **SIGNOFF PASS**, 29 passed.
 
-The block is still **not signed off by a clean run**. The current commit's
-ECO repairs setup and hold to 10 ps and would run a second round on this
-database (one clock pin at 52.7 ps at SS), so a clean `make signoff` of it
-gives another database, which has not been run. Setup on the r12 database
-holds by only 1.1 ps at SS.
-
-`signoff/pending` is empty, and `runs/signoff.csv` was recorded from the
-r12 database.
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from r12 (the round 1 database) unless the row says otherwise. Timing is at SS, TT and
+Figures are from r14 (commit 75e83fc) unless the row says otherwise. Timing is at SS, TT and
 FF with extracted parasitics and 5% OCV, in all four modes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, every mode | slack >= 0 at 889 ps | +1.1 ps at SS (r10: +23.4 ps) | r12 |
-| hold, every mode | slack >= 0 | +6.6 ps at FF, +17.0 ps at TT, +26.1 ps at SS | r12 |
-| slew and capacitance | Liberty's 320 ps and 23.04 fF | 0 pins over; worst 294 ps and 16.0 fF | r12 |
-| port registers at core_clk | within 44.45 ps of the mean | 29.5 ps at SS, 19.9 ps at TT, 14.3 ps at FF (1,458 registers) | r12 |
-| port registers at cfg_clk | within 88.9 ps of the mean | 25.5 ps at SS | r12 |
-| clock-pin slew at TT | at most 60 ps | 47.1 ps | r12 |
-| router violations, DRC, LVS | none | 0 violations, DRC passes (sign-off's sample of the die's windows), LVS passes, no open net | r12 |
-| latency, ingress pin to egress pin | at most 9 cycles | 9 | bench, r12 |
-| chunk rate at full load | 1.0 | 1.000 | bench, r12 |
-| enum values per cycle | at least 4 | 8.000 (`CHECK_LANES` 8) | bench, r12 |
-| die area | at most 23,470 um2 | 23,468 um2 (187.33 by 125.28 um) | r12 |
-| starting utilization | 53% | 53.0% (55.8% placed, 59.6% routed with taps and buffers) | r12 |
-| placed instances | about 50,000 | 48,288 without fill, taps included (flow report after the ECO) | r12 |
-| SLVT share | at most 32% of instances | 0.2% (75 cells before the ECO) | r12 |
-| core_clk and cfg_clk insertion at SS | balanced to each other | 335.9 and 343.6 ps mean; skew 95.5 ps among core_clk registers, 113.4 ps with the SRAM clock pins | r12 |
-| static IR drop at full load | at most 2.4% (3% at 1.25 times) | 1.99% worst, fed at the bump pads (sign-off) | r12 |
-| idle standard-cell power | at most 15% of full load | 10.4% (2.37 of 22.83 mW) | r12 |
-| quarter-load standard-cell power | at most 40% of full load | 34.6% (7.90 mW) | r12 |
-| SRAM enables in the idle window | none | 0 | r12 |
-| BIST power | below full load | 63.8% of full load, cells and SRAM | r12 |
-| static IR drop, project's analysis | 2.4% (3% at 1.25 times) | full load 0.93% VDD, 1.15% VSS; 1.25 times 1.17%, 1.43% | r12 |
-| memory BIST on the final netlist | passes, and a forced fault is reported | passes (sign-off gatesim, and the project's gate-level run with a fault on `u_range_a`) | r12, runs/bist_gate.rst |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (default draw, r12), 28 of 30 with `--seed 4` (r10) | r12 |
-| coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | r12 |
+| core_clk setup, every mode | slack >= 0 at 889 ps | +16.1 ps at SS (r12: +1.1 ps) | r14 |
+| hold, every mode | slack >= 0 | +8.7 ps at FF, +16.5 ps at TT, +27.6 ps at SS | r14 |
+| slew and capacitance | Liberty's 320 ps and 23.04 fF | 0 pins over at every corner; worst 287 ps (SS) and 15.6 fF (FF) | r14 |
+| port registers at core_clk | within 44.45 ps of the mean | 30.0 ps at SS, 20.4 ps at TT, 14.7 ps at FF (1,458 registers) | r14 |
+| port registers at cfg_clk | within 88.9 ps of the mean | 25.3 ps at SS | r14 |
+| clock-pin slew at TT | at most 60 ps | 43.0 ps | r14 |
+| router violations, DRC, LVS | none | 0 violations, DRC passes (sign-off's sample of 50 of the die's 247 windows), LVS passes, no open net | r14 |
+| latency, ingress pin to egress pin | at most 9 cycles | 9 | bench, r14 |
+| chunk rate at full load | 1.0 | 1.000 | bench, r14 |
+| enum values per cycle | at least 4 | 8.000 (`CHECK_LANES` 8) | bench, r14 |
+| die area | at most 23,470 um2 | 23,468 um2 (187.33 by 125.28 um) | r14 |
+| starting utilization | 53% | 53.0% (55.8% placed, 59.6% routed with taps and buffers) | r14 |
+| placed instances | about 50,000 | 48,304 without fill, taps included (flow report after the ECO) | r14 |
+| SLVT share | at most 32% of instances | 0.2% (75 of 48,304 instances after the ECO); the project's figure check gives 0.6%, because it counts 174 SLVT fill cells beside them | r14 |
+| core_clk and cfg_clk insertion at SS | balanced to each other | 335.5 and 343.4 ps mean; skew 95.8 ps among core_clk registers, 114.7 ps with the SRAM clock pins | r14 |
+| static IR drop at full load | at most 2.4% (3% at 1.25 times) | 1.85% VDD and 1.99% VSS, fed at the bump pads (sign-off) | r14 |
+| idle standard-cell power | at most 15% of full load | 10.4% (2.37 of 22.83 mW) | r14 |
+| quarter-load standard-cell power | at most 40% of full load | 34.6% (7.90 mW) | r14 |
+| SRAM enables in the idle window | none | 0 | r14 |
+| BIST power | below full load | 63.8% of full load, cells and SRAM | r14 |
+| static IR drop, project's analysis | 2.4% (3% at 1.25 times) | full load 0.93% VDD, 1.15% VSS; 1.25 times 1.17%, 1.43% | r14 |
+| memory BIST on the final netlist | passes, and a forced fault is reported | passes (sign-off gatesim, and the project's gate-level run with a fault on `u_range_a`) | r14, runs/bist_gate.rst |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (default draw, r14), 28 of 30 with `--seed 4` (r10) | r14 |
+| coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | r14 |
 
 Power figures are at TT with extracted parasitics. SRAM power is an
 estimate: the project's script scales the specification's per-macro figures
@@ -92,28 +83,29 @@ Closed: the specification, the reference model and its cases, the full and
 frozen RTL, the self-checking bench with a memory-fault run, mutants and
 coverage in CI, the constraints of all four modes, the flow from synthesis
 to GDS with layer RC and repair margins taken from a routed correlation
-(runs/r08), the hand-off views with their readback, power and IR reports of
-three workloads, gate-level BIST with a forced fault, and the integration
-notes. On the r12 database every sign-off class is met: hold at every
-corner, the core_clk port window at SS (the scan chain ends are now ungated
-registers), no open net, and the clock-slew split of the ECO no longer
-makes any register later in the tree (runs/r11_chain_ends.rst).
+(runs/r08), an ECO stage that repairs on extracted wires, routes again and
+keeps the best of its rounds, the hand-off views with their readback, power
+and IR reports of three workloads, gate-level BIST with a forced fault, and
+the integration notes. r14 met every sign-off class from a clean checkout
+in one `make signoff`, with setup at +16.1 ps, hold at +8.7 ps, the port
+windows at every corner, no slew or capacitance violation and no open net,
+and every project check passed on its results.
 
-Open: a clean `make signoff` of the current commit, whose ECO runs a second
-round with 10 ps margins on setup and hold. Setup on r12 holds by 1.1 ps,
-because the route from guides takes up to 6 ps of slack either way after
-the repair. The ECO routes every net again from its guides, because an
-incremental route lost pin access across router worker boundaries
-(runs/r09); that costs about an hour a round. `doc/integration.rst` and
-`doc/design_review.rst` still give the r10 figures.
+Open: nothing of the sign-off. `doc/integration.rst` still gives the r10
+figures, with r07 figures where r10 gave none.
 
 Known weaknesses: the counter bit-24 mutant of the `--seed 4` draw and the
 table sequencer's capture flag after a write survive, because no short run
 reaches them. The global-route estimate still overstates wire capacitance by
-about 30% (runs/r08). Sign-off's DRC runs on its own sample of the die's
-windows. The r12 figures come from a database that the ECO stage did not
-finish itself (its round 1, completed by hand), and sign-off's lock check
-runs only in the project folder, so the PASS verdict was taken there.
+about 30% (runs/r08). Sign-off's DRC runs on its own sample of 50 of the
+die's 247 windows. The ECO routes every net again from its guides, because
+an incremental route lost pin access across router worker boundaries
+(runs/r09), which costs over an hour a round, and the route from guides
+moves the worst slack by up to 11 ps either way after the repair. Hold at FF
+ended at +8.7 ps, under the ECO's 10 ps margin. Sign-off's lock check runs
+only in the project folder, so the `--record` and `--release` verdicts were
+taken there on the clone's build folder. Every path that touches an SRAM is
+timed and powered with the kit's typical-only estimates.
 
 ## RTL freeze and outline
 
