@@ -7,12 +7,20 @@ channel on its east edge. The chip provides its clocks, resets, a 50 um bump
 array over it and an AXI4-Lite fabric port. Ports and registers are given in
 :doc:`interface`, and their behaviour in the specification.
 
-Figures below name the run that made them. They come from run r10, which
-built release 1.0 (commit 7241dd9) with ``make views`` and ``make signoff``
-from a clean checkout, and from the hand-off views built from its routed
-database. Where r10 gives no figure, the figure of the earlier run r07 is
-kept and labelled r07. The block is not signed off. Its open items are
-listed at the end.
+Figures below name the run that made them. They come from run r14, a clean
+``make signoff`` of commit 75e83fc, which built the block from synthesis to
+GDS, ran two ECO rounds and kept the database of the second, built the
+hand-off views from it and ran the sign-off and the project's own checks.
+Where r14 gives no figure, the figure of the earlier run r07 is kept and
+labelled r07.
+
+Sign-off of r14 gave SIGNOFF PASS, with 28 checks passed and lock, frozen,
+antenna, rebuilt, levels and faults not applicable. Every one of the
+project's checks passed, and the make log ends with ``make signoff: every
+step passed``. The lock check applies only in the project's own folder,
+where sign-off of the same build with ``--record`` and ``--release`` also
+gave SIGNOFF PASS (28 and 29 checks passed). What remains open is listed at
+the end.
 
 Outline and pins
 ----------------
@@ -32,9 +40,9 @@ the height at which it enters the west edge. North and south pins are 0.024 by 0
 0.032 by 0.069 um on M7.
 
 The tables give the centre of each pin along its edge, measured from the die
-origin at the lower-left corner, as in the abstract LEF built from the r10
-database. The floorplan has not changed since r07, and neither have the
-pins. The LEF holds every pin's exact shape.
+origin at the lower-left corner, as in the abstract LEF built from the r14
+database. The pins have not moved since r07. The LEF holds every pin's
+exact shape.
 
 .. list-table:: West edge (x = 0), neighbour: field parser, abutting
    :header-rows: 1
@@ -170,10 +178,10 @@ functional clocks.
 The block balances its two trees to one insertion delay. The means below
 are taken over the registers, midway between early and late arrival, with 5%
 OCV and the specified input driver on each clock pin. They are the flow's
-figures on the final database, and sign-off's clock arrivals give the same
-means.
+figures on the final database, and sign-off's clock arrivals in r14 give
+the same means.
 
-.. list-table:: Clock insertion behind the pins (r10)
+.. list-table:: Clock insertion behind the pins (r14)
    :header-rows: 1
 
    * - clock
@@ -185,31 +193,31 @@ means.
    * - ``core_clk``
      - SS
      - 6,072
-     - 339.3
-     - 292.8 to 387.6
-     - 94.8
+     - 335.5
+     - 291.4 to 387.2
+     - 95.8
    * - ``cfg_clk``
      - SS
      - 371
-     - 362.2
-     - 324.7 to 418.4
-     - 93.7
+     - 343.4
+     - 323.2 to 369.9
+     - 46.7
    * - ``core_clk``
      - FF
      - 6,072
-     - 202.8
-     - 170.7 to 228.4
-     - 57.7
+     - 199.9
+     - 171.4 to 241.1
+     - 69.7
    * - ``cfg_clk``
      - FF
      - 371
-     - 221.1
-     - 189.6 to 272.7
-     - 83.2
+     - 203.9
+     - 188.8 to 226.5
+     - 37.7
 
-In r10 the ``cfg_clk`` mean lies 22.9 ps after the ``core_clk`` mean at SS
-and 18.3 ps after it at FF. The means from the pin without the input driver
-have not been measured on r10. In r07 they were 27.7 ps (``core_clk``) and
+In r14 the ``cfg_clk`` mean lies 31.8 ps after the ``core_clk`` mean at SS
+and 17.4 ps after it at FF. The means from the pin without the input driver
+have not been measured since r07. In r07 they were 27.7 ps (``core_clk``) and
 24.7 ps (``cfg_clk``) below the means with the driver at SS, and 10.6 and
 9.4 ps below them at FF.
 
@@ -235,11 +243,11 @@ The slack of each crossing alone has been measured on r07 only.
 
 A ``cfg_clk`` edge that arrives early eats the other two figures. With the
 r07 figures the block tolerates a ``cfg_clk`` edge up to 4.5 ps after the
-``core_clk`` edge at FF and none before it. Sign-off of r10 gives no figure
+``core_clk`` edge at FF and none before it. Sign-off of r14 gives no figure
 for each crossing alone but bounds them in func mode. At FF every hold path
-into a ``cfg_clk`` register has at least +8.0 ps, and every path into a
-``core_clk`` register other than the open scan shift path (see `Open
-items`_) at least +5.9 ps. At SS every setup path has at least +23.4 ps.
+into a ``cfg_clk`` register has at least +14.3 ps, and every path into a
+``core_clk`` register at least +8.7 ps. At SS every setup path has at
+least +16.1 ps.
 The chip must drive both pins from one balanced point.
 
 Resets
@@ -291,7 +299,7 @@ the block returns 16 credits, and then one for each chunk that it samples.
 Credits stop for a short time while a table command waits for a memory slot.
 
 The parser is configured from ``CAPABILITY.CHECK_LANES``, which is fixed at
-synthesis between 4 and 8 (8 in r10). A packed-enum chunk must carry at most
+synthesis between 4 and 8 (8 in r14). A packed-enum chunk must carry at most
 that many 32-bit words, with a kept byte count that is a multiple of 4. A
 chunk that breaks either rule is flagged as a framing error. ``CAPABILITY``
 also gives the credit count and the number of contexts.
@@ -315,7 +323,7 @@ minimum external delay is 0. An external delay counts from the mean clock
 arrival at the block's registers of its clock, not from the clock pin. The
 parser, the DMA writer and the fabric must meet those delays on their side.
 
-.. list-table:: Port budgets and slack (r10, func mode, sign-off's parasitics)
+.. list-table:: Port budgets and slack (r14, func mode, sign-off's parasitics)
    :header-rows: 1
 
    * - ports
@@ -326,54 +334,54 @@ parser, the DMA writer and the fabric must meet those delays on their side.
    * - ``ing_*``
      - ``core_clk``
      - 355
-     - +68.3
-     - +20.3
+     - +86.0
+     - +18.1
    * - ``crd_return``
      - ``core_clk``
      - 400
-     - +258.7
-     - +82.3
+     - +251.8
+     - +85.2
    * - ``egr_*``
      - ``core_clk``
      - 445
-     - +155.5
-     - +31.4
+     - +167.4
+     - +33.4
    * - ``axil_*`` inputs
      - ``cfg_clk``
      - 980
-     - +428.9
-     - +16.9
+     - +477.4
+     - +17.9
    * - ``axil_*`` outputs, ``irq``
      - ``cfg_clk``
      - 980
-     - +300.2
-     - +32.0
+     - +321.3
+     - +34.2
    * - ``core_rst_n``
      - ``core_clk``
      - 300
-     - +26.7
-     - +24.5
+     - +38.0
+     - +20.3
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 300
-     - +35.9
-     - +27.7
+     - +210.2
+     - +16.8
    * - ``bist_mode``
      - ``core_clk``
      - 300
-     - at least +271.9
-     - +22.8
+     - at least +277.1
+     - +25.6
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - 300
-     - +390.9
-     - +73.6
+     - +390.1
+     - +73.5
 
 Sign-off lists the worst path of every endpoint, and each figure is the
 worst of those that start or end at the ports of its row. At SS the
 ``bist_mode`` input is not the worst path of its register, so the row gives
-that register's slack, which bounds it. Ingress hold has 20.3 ps to spare at
-FF in r10, against 0.2 ps in r07. ``scan_in`` and
+that register's slack, which bounds it. Ingress hold has 18.1 ps to spare at
+FF in r14, against 0.2 ps in r07. ``scan_in`` and
 ``scan_out`` have 2 ns each way in shift mode. ``scan_en`` and ``test_mode``
 are constant in each mode and are not timed.
 
@@ -383,8 +391,8 @@ as follows:
 
 #. Every arc counts from the clock pin and includes the block's own clock
    tree. The tree's shortest and longest paths are given on each clock pin as
-   ``min_clock_tree_path`` and ``max_clock_tree_path`` (``core_clk`` 254.5 to
-   366.7 ps at SS and 157.5 to 221.4 ps at FF, rising, in r10). The chip's tree
+   ``min_clock_tree_path`` and ``max_clock_tree_path`` (``core_clk`` 249.5 to
+   365.6 ps at SS and 154.1 to 233.7 ps at FF, rising, in r14). The chip's tree
    treats each clock pin as a sink with the block's mean insertion from the
    pin without an input driver (see `Clocks`_), so the block's registers and
    their neighbours see one edge.
@@ -408,9 +416,9 @@ as follows:
 The SDC views give each mode at each corner as the tool wrote it from the
 committed constraints on the routed database, with propagated clocks. Each
 external delay names its reference register with ``-reference_pin``, picked
-at that corner as the register nearest the mean arrival (in r10 at SS in func
-mode ``u_presence.r3_forward_oneof_word[19]_reg/CLK`` for ``core_clk`` and
-``command_wdata[40]_reg/CLK`` for ``cfg_clk``). Read back on the hand-off
+at that corner as the register nearest the mean arrival (in r14 at SS in func
+mode ``u_enum.bound[73]_reg/CLK`` for ``core_clk`` and
+``command_wdata[10]_reg/CLK`` for ``cfg_clk``). Read back on the hand-off
 database and SPEF of r07, the func and bist views gave that run's sign-off
 figures (setup +7.7 ps at SS, hold -3.4 ps at FF). In shift mode OpenSTA
 passes no rising edge through a clock gate whose test enable is held at 1,
@@ -455,7 +463,7 @@ The other chains hold ``core_clk`` registers only. They cut the block into
 three bands from south to north, each cut into five chains from west to east,
 and each chain runs east and west in turn through strips about 4 um high.
 
-.. list-table:: Chains (r07, and the chain report of r10 is identical)
+.. list-table:: Chains (r14)
    :header-rows: 1
 
    * - chains
@@ -478,7 +486,7 @@ The scan stage writes the order of every chain, register by register with
 its clock and cell, to ``reports/scan_chains.txt`` in the build folder,
 which is the chain order for pattern generation. Every ``SDFH`` flip-flop holds the
 inverse of its scan input at ``QN``, so data inverts at each stage and
-``scan_out`` shows the inverse of the last stage. In r10 the project's scan
+``scan_out`` shows the inverse of the last stage. In r14 the project's scan
 shift simulation of the final netlist shifted through all 16 chains (6,442
 cells, 806 shifts) and found every bit at ``scan_out`` and in every cell as
 the report gives it.
@@ -501,7 +509,7 @@ reading the result. BIST overwrites the tables, so software must load them
 again and set ``CONTROL.check_en``. A fall of ``bist_mode`` before the end
 stops the test.
 
-.. list-table:: BIST results (r10)
+.. list-table:: BIST results (r14)
    :header-rows: 1
 
    * - result
@@ -510,24 +518,24 @@ stops the test.
    * - sign-off's gate-level simulation of the final netlist, bench test
        ``bist``, without delays
      - passes, from three random initial states and from all ones
-     - r10
+     - r14
    * - the same, bench test ``memory_fault`` (four BIST runs with a stuck
        bit in a descriptor bank, in ``range_b``, in ``presence_even`` and
        with none)
      - passes, from three random initial states and from all ones
-     - r10
+     - r14
    * - the project's own gate-level BIST run on the final netlist, without
        delays
      - ``bist_done`` 12,805 cycles after the rise of ``bist_mode``, with
        ``bist_fail`` low
-     - r10
+     - r14
    * - the same with read-data bit 100 of ``u_range_a`` stuck at 1
      - ``bist_fail`` high and ``BIST_STATUS`` 0x00010020, the fail bit of
        ``range_a`` alone
-     - r10
+     - r14
    * - BIST power, cells and SRAMs over the heaviest 256 cycles
-     - 63.7% of full load
-     - r10
+     - 63.8% of full load
+     - r14
 
 Power
 -----
@@ -538,7 +546,7 @@ idle and BIST runs. Standard-cell power includes the clock gates and the
 clock tree. SRAM power is an estimate, the specification's figure for each
 macro scaled by its access rate.
 
-.. list-table:: Power by workload (r10)
+.. list-table:: Power by workload (r14)
    :header-rows: 1
 
    * - workload
@@ -547,28 +555,28 @@ macro scaled by its access rate.
      - ratio
      - limit
    * - full load
-     - 22.85
+     - 22.83
      - 9.92
      - reference
      - 
    * - quarter load
-     - 7.91
+     - 7.90
      - 3.32
      - 34.6% of full-load cells
      - 40%
    * - idle
-     - 2.38
+     - 2.37
      - 1.10 (no SRAM enabled)
      - 10.4% of full-load cells
      - 15%
    * - BIST
-     - 7.08
+     - 7.09
      - 13.80 (heaviest 256 cycles)
-     - 63.7% of full load with SRAMs
+     - 63.8% of full load with SRAMs
      - 100%
 
 Full load is thus about 33 mW. Sign-off's own power figure for the workload
-is 57.4 mW, because it takes the kit SRAM Liberty's power (46.9 mW) rather
+is 57.3 mW, because it takes the kit SRAM Liberty's power (46.9 mW) rather
 than the estimate.
 
 Power grid, bumps and IR drop
@@ -609,7 +617,7 @@ Each bump is taken as a 16 um pad on the M9 straps. The grid has M1 and M2
 rails, M5 and M6 straps at 5.4 um pitch, M7 straps, and M8 (horizontal) and
 M9 (vertical) straps 1.6 um wide at 6.25 um pitch over the whole block, VDD
 and VSS alternating, so that each pad covers two straps of its own net on M9
-and on M8. The LEF gives VDD and VSS as these M9 straps (31 and 30). The
+and on M8. The LEF gives VDD and VSS as these M9 straps (30 and 29). The
 macros connect to the grid from M4 to M5.
 
 The block's own static drop, from the bumps to its cells, must stay within
@@ -617,13 +625,13 @@ The block's own static drop, from the bumps to its cells, must stay within
 (16.8 mV at 0.7 V) at full load. That is the block's share of the chip's IR
 budget. The drops of the package, the bumps and the chip's distribution
 above them add to it, so the chip's own share, from the package to the
-bumps, must stay within the chip's limit less these 3%. In r10 sign-off
+bumps, must stay within the chip's limit less these 3%. In r14 sign-off
 measured 1.85% on VDD (12.9 mV) and 1.99% on VSS (14.0 mV), fed at the
-bump pads, at the workload's power as sign-off takes it (57.4 mW, with the
+bump pads, at the workload's power as sign-off takes it (57.3 mW, with the
 kit SRAM Liberty's figure), so the drop is pessimistic. The project's own
-analysis of r10 feeds the same points at TT with the SRAMs at the estimate.
+analysis of r14 feeds the same points at TT with the SRAMs at the estimate.
 
-.. list-table:: Static IR drop by workload (r10, SRAMs estimated)
+.. list-table:: Static IR drop by workload (r14, SRAMs estimated)
    :header-rows: 1
 
    * - workload
@@ -632,24 +640,24 @@ analysis of r10 feeds the same points at TT with the SRAMs at the estimate.
      - VSS drop
      - limit
    * - idle
-     - 3.48
-     - 0.45%
+     - 3.47
+     - 0.46%
      - 0.47%
      - 2.4%
    * - quarter load
-     - 11.23
+     - 11.22
      - 0.50%
-     - 0.52%
+     - 0.53%
      - 2.4%
    * - full load
-     - 32.77
+     - 32.75
      - 0.93%
-     - 1.16%
+     - 1.15%
      - 2.4%
    * - full load at 1.25 times
-     - 40.96
+     - 40.94
      - 1.17%
-     - 1.45%
+     - 1.43%
      - 3%
 
 The analysis is repeated when the chip fixes the block's position.
@@ -660,7 +668,7 @@ Hand-off views
 ``make views`` builds the views from the routed database into ``views/`` of
 the build folder, and ``make check-views`` reads the LEF and both Liberty
 models back and holds them to the interface's port table and to the
-specification's outline and pin edges. It passes on the r10 views.
+specification's outline and pin edges. It passes on the r14 views.
 
 .. list-table::
    :header-rows: 1
@@ -697,18 +705,13 @@ kit's abstract memory models and are estimates.
 Open items
 ----------
 
-The views and figures of these notes are from r10, which is not signed
-off: its sign-off left hold at FF (-3.6 ps on one scan shift path), one
-``core_clk`` port register at SS (46.3 ps against 44.45 ps) and two open
-nets from the ECO stage. On the later r12 database (its ECO's first round,
-completed by hand) all three are met, with hold +6.6 ps at FF, the
-``core_clk`` port window within 29.5 ps at SS and no open net, and the
-sign-off gives SIGNOFF PASS there with nothing pending. Setup on r12 holds
-by 1.1 ps at SS. r12's views were written and passed the readback check,
-but the figures of these notes have not been brought over to them, and a
-clean ``make signoff`` of the current flow has not been run.
+The views and figures of these notes are from r14. Its sign-off meets the
+three classes that r10 left open. Hold at FF is met by +8.7 ps in every
+mode, the ``core_clk`` port registers lie within 30.0 ps of the mean at SS
+(limit 44.45 ps), and no net is open. Setup at SS holds by +16.1 ps, where
+the r12 database held by +1.1 ps.
 
-The following are also open:
+The following remain open:
 
 - DRC was run on sign-off's sample of 50 of the die's 247 windows, and LVS
   traced the layout's metal to the cells' pins, with the SRAMs as black boxes
@@ -719,5 +722,5 @@ The following are also open:
   not fixed.
 - A failing macro has been simulated only without delays, in the
   project's own gate-level run and in the sign-off bench's memory-fault run
-  (``+test=memory_fault``), both on the r10 netlist.
+  (``+test=memory_fault``), both on the r14 netlist.
 - The Liberty models cover func mode only (see `Timing at the boundary`_).

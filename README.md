@@ -91,8 +91,11 @@ in one `make signoff`, with setup at +16.1 ps, hold at +8.7 ps, the port
 windows at every corner, no slew or capacitance violation and no open net,
 and every project check passed on its results.
 
-Open: nothing of the sign-off. `doc/integration.rst` still gives the r10
-figures, with r07 figures where r10 gave none.
+Open: nothing of the sign-off. `doc/integration.rst` gives the r14
+figures, except those that no make build measures (the crossing slack with
+coincident edges and its tolerance, the clock means without the input
+driver, the derated `egr_valid` path and the SDC readback), which stay
+labelled r07.
 
 Known weaknesses: the counter bit-24 mutant of the `--seed 4` draw and the
 table sequencer's capture flag after a write survive, because no short run
