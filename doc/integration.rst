@@ -364,12 +364,12 @@ parser, the DMA writer and the fabric must meet those delays on their side.
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 300
-     - +210.2
+     - +39.9
      - +16.8
    * - ``bist_mode``
      - ``core_clk``
      - 300
-     - at least +277.1
+     - +379.0
      - +25.6
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
@@ -377,10 +377,14 @@ parser, the DMA writer and the fabric must meet those delays on their side.
      - +390.1
      - +73.5
 
-Sign-off lists the worst path of every endpoint, and each figure is the
-worst of those that start or end at the ports of its row. At SS the
-``bist_mode`` input is not the worst path of its register, so the row gives
-that register's slack, which bounds it. Ingress hold has 18.1 ps to spare at
+Each figure is the worst path that starts or ends at the ports of its row,
+reported from those ports in OpenSTA with sign-off's own timing setup (its
+libraries, parasitics and SDC) on the r14 database. Sign-off's list of the
+worst path of each endpoint gives the same figures except on ``cfg_rst_n``
+and ``bist_mode``, whose worst paths end where another path is worse. The
+worst ``cfg_rst_n`` setup path ends at the enable of ``u_range_a``, which
+``core_clk`` captures, since either reset resets the table sequencer.
+Ingress hold has 18.1 ps to spare at
 FF in r14, against 0.2 ps in r07. ``scan_in`` and
 ``scan_out`` have 2 ns each way in shift mode. ``scan_en`` and ``test_mode``
 are constant in each mode and are not timed.
