@@ -140,6 +140,7 @@ a cache folder.
 | `make picture` | reduced pictures of the placed and routed block for `runs/` |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the bench cases |
 
-Detailed routing and the ECO's routing take about 80 minutes each at 8
-threads, and a whole `make signoff` about three and a half hours (r10:
-global route 15 minutes, route 64, ECO about 67).
+Detailed routing and each ECO round's routing take 70 to 85 minutes at 8
+threads, and a whole `make signoff` about four and three quarter hours
+(r14: global route 15 minutes, route 70, ECO 160 in two rounds, sign-off
+and the project's checks 30).
