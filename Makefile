@@ -42,13 +42,26 @@ define run_stage
 	if [ -f $(5) ] && [ -f $(BUILD_DIR)/$(1).stamp ] && [ "$$(cat $(BUILD_DIR)/$(1).stamp)" = "$$digest" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
-	  rm -f $(BUILD_DIR)/$(1).stamp; \
+	  rm -f $(BUILD_DIR)/$(1).stamp $(BUILD_DIR)/digests/$(1).md5; \
 	  echo "$(1): running, log in $(BUILD_DIR)/logs/$(1).log"; \
 	  start=$$(date +%s); \
 	  if ! ( $(4) ) > $(BUILD_DIR)/logs/$(1).log 2>&1; then tail -n 40 $(BUILD_DIR)/logs/$(1).log; echo "$(1): failed"; exit 1; fi; \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/logs/$(1).log; \
 	  echo "$$digest" > $(BUILD_DIR)/$(1).stamp; \
 	fi
+	$(if $(6),@$(call stage_digest,$(1),$(6)))
+endef
+
+# Digest of what a stage wrote, for comparing two builds of one commit
+# (scripts/compare_builds.sh): the netlist itself, or a database as DEF.
+define stage_digest
+	mkdir -p $(BUILD_DIR)/digests; \
+	[ -s $(BUILD_DIR)/digests/$(1).md5 ] || case "$(2)" in \
+	  *.v) md5sum $(2) | sed 's|  .*/| |' > $(BUILD_DIR)/digests/$(1).md5 ;; \
+	  *.odb) DIGEST_STAGE=$(basename $(notdir $(2))) DIGEST_NAME=$(1) $(OPENROAD) flow/digest.tcl > $(BUILD_DIR)/logs/$(1)_digest.log 2>&1 \
+	    || { tail -n 5 $(BUILD_DIR)/logs/$(1)_digest.log; echo "$(1): no digest"; exit 1; } ;; \
+	  *) echo "$(1): nothing to digest"; exit 1 ;; \
+	esac
 endef
 
 .PHONY: all synth floorplan pdn place scan cts global_route route eco finish views signoff ci ci-flow check-floorplan early picture clean
@@ -60,28 +73,28 @@ $(BUILD_DIR):
 	@mkdir -p $(BUILD_DIR)
 
 synth: | $(BUILD_DIR)
-	$(call run_stage,synth,$(RTL_FILES) flow/synth.tcl,CHECK_LANES=$(CHECK_LANES) ABC_SCRIPT=$(ABC_SCRIPT) ABC_DELAY=$(ABC_DELAY),yosys -c flow/synth.tcl,$(BUILD_DIR)/synth.v)
+	$(call run_stage,synth,$(RTL_FILES) flow/synth.tcl,CHECK_LANES=$(CHECK_LANES) ABC_SCRIPT=$(ABC_SCRIPT) ABC_DELAY=$(ABC_DELAY),yosys -c flow/synth.tcl,$(BUILD_DIR)/synth.v,$(BUILD_DIR)/synth.v)
 
 floorplan: synth
-	$(call run_stage,floorplan,$(BUILD_DIR)/synth.v $(COMMON) flow/floorplan.tcl,UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) THREADS=$(THREADS),$(OPENROAD) flow/floorplan.tcl,$(BUILD_DIR)/floorplan.odb)
+	$(call run_stage,floorplan,$(BUILD_DIR)/synth.v $(COMMON) flow/floorplan.tcl,UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) THREADS=$(THREADS),$(OPENROAD) flow/floorplan.tcl,$(BUILD_DIR)/floorplan.odb,$(BUILD_DIR)/floorplan.odb)
 
 pdn: floorplan
-	$(call run_stage,pdn,$(BUILD_DIR)/floorplan.odb $(COMMON) flow/pdn.tcl flow/bump_sources.tcl,THREADS=$(THREADS),$(OPENROAD) flow/pdn.tcl,$(BUILD_DIR)/pdn.odb)
+	$(call run_stage,pdn,$(BUILD_DIR)/floorplan.odb $(COMMON) flow/pdn.tcl flow/bump_sources.tcl,THREADS=$(THREADS),$(OPENROAD) flow/pdn.tcl,$(BUILD_DIR)/pdn.odb,$(BUILD_DIR)/pdn.odb)
 
 place: pdn
-	$(call run_stage,place,$(BUILD_DIR)/pdn.odb $(SDC_FILES) $(COMMON) flow/place.tcl flow/report.tcl,THREADS=$(THREADS),$(OPENROAD) flow/place.tcl && STAGE=place $(OPENROAD) flow/report.tcl,$(BUILD_DIR)/place.odb)
+	$(call run_stage,place,$(BUILD_DIR)/pdn.odb $(SDC_FILES) $(COMMON) flow/place.tcl flow/spares.tcl flow/report.tcl,THREADS=$(THREADS),$(OPENROAD) flow/place.tcl && STAGE=place $(OPENROAD) flow/report.tcl,$(BUILD_DIR)/place.odb,$(BUILD_DIR)/place.odb)
 
 scan: place
-	$(call run_stage,scan,$(BUILD_DIR)/place.odb $(SDC_FILES) $(COMMON) flow/scan.tcl flow/report.tcl,THREADS=$(THREADS),$(OPENROAD) flow/scan.tcl && STAGE=scan $(OPENROAD) flow/report.tcl,$(BUILD_DIR)/scan.odb)
+	$(call run_stage,scan,$(BUILD_DIR)/place.odb $(SDC_FILES) $(COMMON) flow/scan.tcl flow/report.tcl,THREADS=$(THREADS),$(OPENROAD) flow/scan.tcl && STAGE=scan $(OPENROAD) flow/report.tcl,$(BUILD_DIR)/scan.odb,$(BUILD_DIR)/scan.odb)
 
 cts: scan
-	$(call run_stage,cts,$(BUILD_DIR)/scan.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/cts.tcl,THREADS=$(THREADS),$(OPENROAD) flow/cts.tcl,$(BUILD_DIR)/cts.odb)
+	$(call run_stage,cts,$(BUILD_DIR)/scan.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/cts.tcl,THREADS=$(THREADS),$(OPENROAD) flow/cts.tcl,$(BUILD_DIR)/cts.odb,$(BUILD_DIR)/cts.odb)
 
 global_route: cts
-	$(call run_stage,global_route,$(BUILD_DIR)/cts.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/global_route.tcl,THREADS=$(THREADS),$(OPENROAD) flow/global_route.tcl,$(BUILD_DIR)/route_global.odb)
+	$(call run_stage,global_route,$(BUILD_DIR)/cts.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/global_route.tcl,THREADS=$(THREADS),$(OPENROAD) flow/global_route.tcl,$(BUILD_DIR)/route_global.odb,$(BUILD_DIR)/route_global.odb)
 
 route: global_route
-	$(call run_stage,route,$(BUILD_DIR)/route_global.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/route.tcl,THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS),$(OPENROAD) flow/route.tcl,$(BUILD_DIR)/route.odb)
+	$(call run_stage,route,$(BUILD_DIR)/route_global.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/route.tcl,THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS),$(OPENROAD) flow/route.tcl,$(BUILD_DIR)/route.odb,$(BUILD_DIR)/route.odb)
 
 # KLayout reads the LEFs named in its technology file relative to the
 # DEF's folder, so the file is written beside the DEF.
@@ -100,10 +113,10 @@ STREAM       := python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(
 
 # timing ECO on parasitics extracted from the routed database, then fill
 eco: route
-	$(call run_stage,eco,$(BUILD_DIR)/route.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/extract.tcl flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_fill.tcl,THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS),flow/eco.sh,$(BUILD_DIR)/eco.odb)
+	$(call run_stage,eco,$(BUILD_DIR)/route.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/extract.tcl flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_fill.tcl,THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS),flow/eco.sh,$(BUILD_DIR)/eco.odb,$(BUILD_DIR)/eco.odb)
 
 finish: eco
-	$(call run_stage,finish,$(BUILD_DIR)/eco.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/finish.tcl,THREADS=$(THREADS),$(OPENROAD) flow/finish.tcl && $(STREAM),$(BUILD_DIR)/final.gds)
+	$(call run_stage,finish,$(BUILD_DIR)/eco.odb $(SDC_FILES) $(COMMON) flow/corners.tcl flow/finish.tcl,THREADS=$(THREADS),$(OPENROAD) flow/finish.tcl && $(STREAM),$(BUILD_DIR)/final.gds,$(BUILD_DIR)/final.odb)
 
 # hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of
 # every mode at SS and FF, and the routed database
@@ -118,13 +131,16 @@ signoff: views
 	@failed=""; \
 	tail -n +2 signoff/$(DESIGN).power.toml | cmp -s - $(BUILD_DIR)/reports/power_sources.toml || failed="$$failed power_sources"; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	openroad -python -exit scripts/check_floorplan.py $(BUILD_DIR)/scan.odb || failed="$$failed floorplan"; \
+	python3 scripts/timing_table.py $(SIGNOFF_OUT) --out $(BUILD_DIR)/reports/timing_table.txt || failed="$$failed timing_table"; \
+	openroad -python -exit scripts/check_floorplan.py --reference $(BUILD_DIR)/place.odb $(BUILD_DIR)/scan.odb || failed="$$failed floorplan"; \
+	openroad -python -exit scripts/check_floorplan.py --reference $(BUILD_DIR)/place.odb $(BUILD_DIR)/final.odb || failed="$$failed spares_final"; \
 	scripts/reset_4state.sh $(BUILD_DIR)/final.v || failed="$$failed reset_4state"; \
 	scripts/scan_shift.sh $(BUILD_DIR)/final.v || failed="$$failed scan_shift"; \
 	python3 scripts/power_ratios.py || failed="$$failed power_ratios"; \
 	$(OPENROAD) scripts/ir_workloads.tcl || failed="$$failed ir_workloads"; \
 	python3 scripts/design_figures.py || failed="$$failed design_figures"; \
 	$(OPENROAD) scripts/clock_skew.tcl || failed="$$failed clock_skew"; \
+	$(OPENROAD) scripts/integration_figures.tcl || failed="$$failed integration_figures"; \
 	VIEWS_DIR=$(BUILD_DIR)/views $(OPENROAD) scripts/check_views.tcl || failed="$$failed check_views"; \
 	scripts/bist_gate.sh || failed="$$failed bist_gate"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
@@ -132,6 +148,7 @@ signoff: views
 
 check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py $(if $(filter 1,$(SCAN_STITCHED)),,--before-scan) $(BUILD_DIR)/place.odb
+	openroad -python -exit tests/spare_faults.py $(if $(filter 1,$(SCAN_STITCHED)),,--before-scan) $(BUILD_DIR)/place.odb
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb

@@ -748,6 +748,72 @@ The first and last flip-flop of a chain are port registers through
 their clock. Each chain end is therefore an ungated flip-flop wherever the
 chain holds one, because a gated branch of the tree can arrive late.
 
+.. _spec-spares:
+
+Spare cells
+-----------
+
+From release 1.1 the base layers carry spare cells, so that a later change
+of the function can be made in the metal layers alone. Spares are
+physical-only and are not in the RTL. They stand in groups of 15 cells, all
+LVT cells that synthesis already uses.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - name
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+     - ``nand2``, ``nor2``, ``inv``
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``XNOR2x2``, ``BUFx4``
+     - 1 each
+     - ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``buf``
+   * - ``SDFHx1`` (scan flip-flop)
+     - 2
+     - ``sdfh``
+   * - ``ICGx1`` (clock gate)
+     - 1
+     - ``icg``
+   * - ``TIELOx1``
+     - 1
+     - ``tielo``
+
+An instance is named ``spare_<group>_<cell>_<n>`` and its group's tie net
+``spare_<group>_low``. Every input of a group, clock and scan pins included,
+is on the tie net and every output is open, so a spare has no timing path,
+no clock load and no place in a chain, and costs only leakage.
+
+There are 62 groups and 930 cells. 58 groups (``g0`` to ``g57``) stand on a
+grid of 10 by 7 cells over the core, one at the row point nearest each cell's
+centre where that point lies outside the macro halos, so that no point of a
+row is more than 15 um from a group. Four more stand at the cell centroids
+of the units that a control fix is most likely to touch: ``regs`` (register
+block, ``u_regs`` and the ``axil_`` registers), ``egress`` (verdict merge and
+egress registers), ``counters`` (``u_counters``, ``counter_value`` and
+``irq_status``) and ``update`` (presence update). The groups are created
+after global placement, when those centroids are known, and are legalised
+with the logic. From there they keep their cells and places to the final
+database, which the floorplan check holds.
+
+The combinational spares, the tie cells and the tie nets are dont_touch, so
+no repair resizes or removes them. The flip-flops and clock gates are not,
+because a dont_touch register stops the clock tree builder. Their clock pins
+are tied, so they are not in the tree. The scan stage, the chains and the
+chain checks leave every ``spare_*`` instance out.
+
+A change in metal alone keeps every cell, tap and fill in place and changes
+only wires and vias. It reconnects spares and tie nets and routes only the
+nets that it changes, with every other net held as it is. A spare flip-flop
+that a change uses must be stitched into a chain through ``SI`` and ``SE``,
+so the block stays full scan. Its clock comes from a leaf whose clock gate
+matches the new register's enable, or from an ungated leaf with the enable
+built from spare gates. A leaf behind a stream rank's gate must not be used
+for a register that must clear in idle cycles, and an SRAM leaf arrives
+early, so the hold of the new paths is checked on the base's parasitics
+before a group is chosen.
+
 .. _spec-power:
 
 Power plan

@@ -27,6 +27,25 @@ proc read_libraries {corner} {
   }
 }
 
+# centre of an odb object's bounding box, in um
+proc centre {object} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# mean of the centres of odb objects, in um
+proc centroid {objects} {
+  set xs {}
+  set ys {}
+  foreach object $objects {
+    lassign [centre $object] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ 0.0 {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]}]]
+}
+
 # cells that the flow never picks
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
@@ -61,4 +80,68 @@ proc bump_sites {width height} {
     }
   }
   return $sites
+}
+
+# Feed points of the drop analysis, read from the sources lines of a
+# sign-off power file. Each must lie on a bump pad of its own net. Writes
+# NET.vsrc into folder and gives, for each net, its point count and pads.
+proc write_feed_points {sources_file folder supply} {
+  global bump_pad
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set sites [bump_sites [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set stream [open $sources_file]
+  set sources [read $stream]
+  close $stream
+
+  set_pdnsim_net_voltage -net VDD -voltage $supply
+  set_pdnsim_net_voltage -net VSS -voltage 0.0
+  set feeds {}
+  foreach net {VDD VSS} volts [list $supply 0.0] {
+    if {![regexp -line "^sources\\.$net = (.*)\$" $sources -> points]} {
+      error "$sources_file has no feed points for $net"
+    }
+    set found [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $points]
+    if {![llength $found]} {
+      error "$sources_file gives no M9 feed point for $net"
+    }
+    set stream [open $folder/$net.vsrc w]
+    foreach {-> x y} $found {
+      set pad {}
+      foreach site $sites {
+        lassign $site site_net site_x site_y
+        if {$site_net eq $net && abs($x - $site_x) <= $bump_pad / 2 && abs($y - $site_y) <= $bump_pad / 2} {
+          set pad $site
+        }
+      }
+      if {$pad eq ""} {
+        error "feed point ($x, $y) of $net lies on no $net bump pad"
+      }
+      dict set feeds $net pads $pad 1
+      puts $stream "$x, $y, 1.6, $volts"
+    }
+    close $stream
+    dict set feeds $net points [expr {[llength $found] / 3}]
+  }
+  return $feeds
+}
+
+# A spare's inputs (and a tie cell's output) on its group's tie net, its
+# other outputs open and its supply pins on the rails
+proc check_spare_pins {inst group cell} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal] || ($cell eq "tielo" && [$iterm isOutputSignal])} {
+      if {$name ne "${group}_low"} {
+        error "$pin is on '$name', not on its tie net ${group}_low"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      error "spare output $pin drives $name"
+    } elseif {[$iterm getSigType] in {POWER GROUND} && $name ni {VDD VSS}} {
+      error "spare supply pin $pin is not on VDD or VSS"
+    }
+  }
 }

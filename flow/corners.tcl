@@ -1,21 +1,26 @@
 # Setup is repaired at SS and hold at FF in one session. The SRAM views are
 # typical only, so both corners read the same ones.
 proc read_corners {} {
+  define_corners slow fast
+  foreach {corner kit_corner} {slow SS fast FF} {
+    read_corner_libraries $corner $kit_corner
+  }
+}
+
+# Liberty of one kit corner (SS, TT or FF) into an analysis corner
+proc read_corner_libraries {corner kit_corner} {
   global platform macro_names
   set lib_dir $platform/lib/NLDM
   source $platform/liberty_suppressions.tcl
-  define_corners slow fast
-  foreach {corner kit_corner} {slow SS fast FF} {
-    foreach vt {LVT SLVT} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-    }
-    foreach macro $macro_names {
-      read_liberty -corner $corner $lib_dir/$macro.lib
-    }
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+  }
+  foreach macro $macro_names {
+    read_liberty -corner $corner $lib_dir/$macro.lib
   }
 }
 
@@ -142,4 +147,35 @@ proc report_figures {stage} {
   utl::redirectFileAppendBegin $reports/${stage}_figures.txt
   report_design_area
   utl::redirectFileEnd
+}
+
+# Inputs that nothing reads have no wire in the SPEF. Any other driver
+# without parasitics means the SPEF belongs to another database. Gives the
+# inputs without parasitics.
+proc unannotated_inputs {parasitics} {
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set annotation [utl::redirectStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "report_parasitic_annotation gave no counts: $annotation"
+  }
+  if {$partial} {
+    error "$partial drivers are partly annotated by $parasitics"
+  }
+  regexp {unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> listed
+  set listed [string trim $listed]
+  if {[llength $listed] != $unannotated} {
+    error "report_parasitic_annotation names [llength $listed] of $unannotated unannotated drivers"
+  }
+  set block [ord::get_db_block]
+  set unread {}
+  foreach name $listed {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || ([$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]])} {
+      error "$name drives a load but has no parasitics in $parasitics"
+    }
+    lappend unread $name
+  }
+  return $unread
 }

@@ -8,12 +8,6 @@ set_flow_rc
 set_clock_rc
 set_flow_dont_use
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc centre {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # far ahead of the registers, so their clock pins wait off the net.
@@ -166,14 +160,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
   dict for {net pins} $leaves {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [centre [sta::sta_to_db_pin $pin]] pin_x pin_y
-      set x [expr {$x + $pin_x / [llength $pins]}]
-      set y [expr {$y + $pin_y / [llength $pins]}]
-    }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    set location [centroid [lmap pin $pins {sta::sta_to_db_pin $pin}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
       -buffer_name port_clk_delay -net_name port_clk_delay_net
     incr port_delays
   }
@@ -198,7 +186,6 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 12
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -2,6 +2,13 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_db $build/cts.odb
+
+# Mirroring runs here, on the database as read, and not at the end of the
+# tree stage. There, after the repairs, it mirrored 14,123 cells with 8 CPUs
+# visible and 14,124 with 15 from the same inputs, while on a database read
+# from disk it gave one result with 1, 3, 8 and 15 (runs/r15).
+optimize_mirroring
+check_placement -verbose
 read_corners
 set ::clock_tree_built 1
 read_sdc constraints/mcv_flow.sdc

@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_db $build/place.odb
+
+# Mirroring runs on the database as read, where its result does not follow
+# the number of CPUs (runs/r15); global route mirrors again for the tree.
+optimize_mirroring
 read_libraries SS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,11 +16,6 @@ proc master {name} {
     error "no cell $name in the libraries"
   }
   return $found
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
 proc connect {inst pin net} {
@@ -53,14 +52,15 @@ proc clock_root {inst} {
 
 # swap every register for its scan twin of the same drive
 
-# SDFH has QN only, like DFFHQN, so D and QN carry over unchanged.
+# SDFH has QN only, like DFFHQN, so D and QN carry over unchanged. Spare
+# cells (spare_*) stay out of the swap, the chains and the scan enable.
 set scan_cells {}
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
-  if {![regexp {^DFFHQN(x[0-9])_(ASAP7_75t_.*)$} $cell -> drive flavour]} {
+  set name [$inst getName]
+  if {[string match spare_* $name] || ![regexp {^DFFHQN(x[0-9])_(ASAP7_75t_.*)$} $cell -> drive flavour]} {
     continue
   }
-  set name [$inst getName]
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set nets {}
@@ -331,11 +331,21 @@ buffer_by_bins $enable_net BUFx12_ASAP7_75t_L 80.0
 repair_design -slew_margin 20 -cap_margin 20
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# every spare still tied and open
+set spares 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_[^_]+)_([a-z0-9]+)_} [$inst getName] -> group cell]} {
+    continue
+  }
+  incr spares
+  check_spare_pins $inst $group $cell
+}
+puts "scan: $spares spare cells left out"
 
 write_db $build/scan.odb

@@ -1,12 +1,16 @@
 """Holds a placed database and the flow's settings to the floorplan and scan targets.
 
-Run inside OpenROAD: openroad -python -exit scripts/check_floorplan.py [--before-scan] PLACED.odb
+Run inside OpenROAD:
+  openroad -python -exit scripts/check_floorplan.py [--before-scan] PLACED.odb
+  openroad -python -exit scripts/check_floorplan.py --reference PLACED.odb LATER.odb
 """
 
 import argparse
+import os
 import re
 import sys
 
+import numpy
 import odb
 
 UTILIZATION_PCT = 53.0
@@ -18,6 +22,32 @@ MIN_CHANNEL_UM = 8.0
 TOP_SIGNAL_LEVEL = 7
 PIN_LEVELS = (4, 7)
 SCAN_CHAINS = 16
+
+SPARE_PREFIX = "spare_"
+SPARE_GROUP = {
+    "NAND2x1_ASAP7_75t_L": 2,
+    "NOR2x1_ASAP7_75t_L": 2,
+    "INVx1_ASAP7_75t_L": 2,
+    "AOI22x1_ASAP7_75t_L": 1,
+    "OAI22x1_ASAP7_75t_L": 1,
+    "XOR2x2_ASAP7_75t_L": 1,
+    "XNOR2x2_ASAP7_75t_L": 1,
+    "BUFx4_ASAP7_75t_L": 1,
+    "SDFHx1_ASAP7_75t_L": 2,
+    "ICGx1_ASAP7_75t_L": 1,
+    "TIELOx1_ASAP7_75t_L": 1,
+}
+SPARE_TIE = "TIELOx1_ASAP7_75t_L"
+SPARE_REACH_UM = 15.0
+SPARE_ANCHOR_UM = 5.0
+
+# groups of their own at the cell centroids of four units, the units found by instance name
+SPARE_UNITS = {
+    "regs": ("u_regs.", "axil_"),
+    "egress": ("egr_",),
+    "counters": ("u_counters.", "counter_value", "irq_status"),
+    "update": ("u_presence.update_", "u_presence.u_update_"),
+}
 
 PORT_SIDES = [
     (r"ing_|crd_", "west"),
@@ -287,13 +317,16 @@ def follow(net, seen):
 
 
 def check_scan(block, before_scan):
-    scan_cells = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
+    """Follows every chain from its scan_in port and returns the instances that it passes."""
+    scan_cells = [inst for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("SDF") and not is_spare(inst)]
+    members = set()
     if not scan_cells:
         if before_scan:
             print(f"SKIP  scan chains    not yet stitched; target {SCAN_CHAINS} chains (--before-scan given)")
         else:
             result(False, "scan chains", f"not yet stitched; target {SCAN_CHAINS} chains")
-        return
+        return members
     lengths = []
     for index in range(SCAN_CHAINS):
         port = block.findBTerm(f"scan_in[{index}]")
@@ -305,6 +338,7 @@ def check_scan(block, before_scan):
             if inst is None:
                 break
             seen.add(inst.getId())
+            members.add(inst.getName())
             length += inst.getMaster().getName().startswith("SDF")
             out = next((i for i in inst.getITerms() if i.getMTerm().getName() in ("QN", "Q")), None)
             net = out.getNet() if out else None
@@ -316,6 +350,202 @@ def check_scan(block, before_scan):
     result(complete == SCAN_CHAINS and covered == len(scan_cells) and balanced, "scan chains",
            f"{complete} of {SCAN_CHAINS} chains complete, {covered} of {len(scan_cells)} scan cells, "
            f"lengths {min(lengths)} to {max(lengths)}")
+    return members
+
+
+def is_spare(inst):
+    return inst.getName().startswith(SPARE_PREFIX)
+
+
+def spare_groups(block):
+    """Spares by group, the group being the word after the prefix (spare_<group>_<cell>)."""
+    groups = {}
+    for inst in block.getInsts():
+        if is_spare(inst):
+            group = inst.getName()[len(SPARE_PREFIX):].split("_")[0]
+            groups.setdefault(group, []).append(inst)
+    return groups
+
+
+def short(master):
+    return master.replace("_ASAP7_75t_L", "")
+
+
+def supply(iterm):
+    return iterm.getSigType() in ("POWER", "GROUND")
+
+
+def check_spare_cells(groups):
+    counts = {master: 0 for master in SPARE_GROUP}
+    wrong = []
+    for group, insts in sorted(groups.items()):
+        found = {}
+        for inst in insts:
+            master = inst.getMaster().getName()
+            found[master] = found.get(master, 0) + 1
+            counts[master] = counts.get(master, 0) + 1
+        if found != SPARE_GROUP:
+            difference = [f"{short(master)} {found.get(master, 0)}"
+                          for master in sorted(set(found) | set(SPARE_GROUP))
+                          if found.get(master, 0) != SPARE_GROUP.get(master, 0)]
+            wrong.append(f"{group} ({', '.join(difference)})")
+    if not groups:
+        result(False, "spare cells", f"no instance named {SPARE_PREFIX}*")
+        return
+    size = sum(SPARE_GROUP.values())
+    total = sum(counts.values())
+    result(not wrong, "spare cells",
+           f"{total} cells in {len(groups)} groups of {size}, {len(wrong)} groups not as planned"
+           + (f": {', '.join(wrong[:4])}" if wrong else ""))
+    for master in sorted(counts):
+        expected = SPARE_GROUP.get(master, 0) * len(groups)
+        result(counts[master] == expected, "spare cells",
+               f"{short(master):<8} {counts[master]:>5}, expected {expected} ({SPARE_GROUP.get(master, 0)} a group)")
+
+
+def group_centres(groups, dbu):
+    centres = {}
+    for group, insts in groups.items():
+        points = [Box.of(inst.getBBox(), dbu).centre() for inst in insts]
+        centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    return centres
+
+
+def row_points(block, dbu):
+    """Points a site apart along the middle of every row, outside the macro halos, in um."""
+    keepouts = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            halo = inst.getHalo()
+            keepouts.append((box.xMin() - (halo.xMin() if halo else 0), box.yMin() - (halo.yMin() if halo else 0),
+                             box.xMax() + (halo.xMax() if halo else 0), box.yMax() + (halo.yMax() if halo else 0)))
+    samples = []
+    for row in block.getRows():
+        box = row.getBBox()
+        step = row.getSpacing() or row.getSite().getWidth()
+        xs = numpy.append(numpy.arange(box.xMin(), box.xMax(), step), box.xMax())
+        ys = numpy.full(xs.shape, (box.yMin() + box.yMax()) / 2)
+        inside = numpy.zeros(xs.shape, dtype=bool)
+        for x0, y0, x1, y1 in keepouts:
+            inside |= (xs > x0) & (xs < x1) & (ys > y0) & (ys < y1)
+        samples.append(numpy.stack([xs[~inside], ys[~inside]], axis=1))
+    return numpy.concatenate(samples) / dbu if samples else numpy.empty((0, 2))
+
+
+def check_spare_reach(points, centres, rows):
+    if not len(points) or not centres:
+        result(False, "spare reach", f"{len(points)} row points, {len(centres)} groups")
+        return
+    groups = numpy.array(list(centres.values()))
+    nearest = numpy.empty(len(points))
+    for start in range(0, len(points), 20000):
+        chunk = points[start:start + 20000]
+        nearest[start:start + 20000] = numpy.sqrt(
+            ((chunk[:, None, :] - groups[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
+    worst = int(nearest.argmax())
+    x, y = points[worst]
+    result(nearest[worst] <= SPARE_REACH_UM, "spare reach",
+           f"{nearest[worst]:.2f} um from ({x:.2f}, {y:.2f}) to the nearest group centre, at most {SPARE_REACH_UM:g} "
+           f"({len(points)} points a site apart on {rows} rows, macro halos left out)")
+
+
+def check_spare_anchors(block, points, centres, dbu):
+    """A unit's centroid can fall on a macro, so its group is measured from the nearest row point."""
+    for unit, prefixes in SPARE_UNITS.items():
+        cells = [Box.of(inst.getBBox(), dbu).centre() for inst in block.getInsts()
+                 if inst.getName().startswith(prefixes) and not is_spare(inst)]
+        if not cells or unit not in centres or not len(points):
+            result(False, "spare anchor", f"{unit:<9} {len(cells)} cells named {', '.join(prefixes)}, "
+                   f"group {SPARE_PREFIX}{unit} {'present' if unit in centres else 'missing'}, {len(points)} row points")
+            continue
+        centroid = numpy.array(cells).mean(axis=0)
+        target = points[int(((points - centroid) ** 2).sum(axis=1).argmin())]
+        centre = centres[unit]
+        distance = float(numpy.sqrt(((numpy.array(centre) - target) ** 2).sum()))
+        result(distance <= SPARE_ANCHOR_UM, "spare anchor",
+               f"{unit:<9} centroid of {len(cells)} cells at ({centroid[0]:.2f}, {centroid[1]:.2f}), "
+               f"nearest row point ({target[0]:.2f}, {target[1]:.2f}), group centre ({centre[0]:.2f}, {centre[1]:.2f}) "
+               f"{distance:.2f} um from it (at most {SPARE_ANCHOR_UM:g})")
+
+
+def check_spare_ties(groups):
+    untied, loaded, foreign, bad_ties = [], [], [], []
+    for group, insts in sorted(groups.items()):
+        ties = [inst for inst in insts if inst.getMaster().getName() == SPARE_TIE]
+        tie_net = None
+        if len(ties) == 1:
+            out = next((i for i in ties[0].getITerms() if i.isOutputSignal()), None)
+            tie_net = out.getNet() if out else None
+        drivers = [i for i in tie_net.getITerms() if i.isOutputSignal()] if tie_net else []
+        if tie_net is None or len(drivers) != 1 or tie_net.getBTerms():
+            bad_ties.append(group)
+            tie_net = None
+        members = {inst.getId() for inst in insts}
+        if tie_net is not None:
+            foreign += [f"{plain(i.getInst().getName())}/{i.getMTerm().getName()}" for i in tie_net.getITerms()
+                        if i.getInst().getId() not in members]
+        for inst in insts:
+            if inst.getMaster().getName() == SPARE_TIE:
+                continue
+            for iterm in inst.getITerms():
+                if supply(iterm):
+                    continue
+                pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                if iterm.getIoType() == "INPUT" and (tie_net is None or iterm.getNet() is None
+                                                     or iterm.getNet().getId() != tie_net.getId()):
+                    untied.append(pin)
+                elif iterm.getIoType() != "INPUT" and iterm.getNet() is not None:
+                    loaded.append(pin)
+    result(bool(groups) and not bad_ties and not untied and not foreign, "spare ties",
+           f"{len(groups) - len(bad_ties)} of {len(groups)} groups with one tie-low cell alone driving its tie net, "
+           f"{len(untied)} spare inputs off it, {len(foreign)} other pins on it"
+           + (f": {', '.join((bad_ties + untied + foreign)[:4])}" if bad_ties or untied or foreign else ""))
+    result(bool(groups) and not loaded, "spare outputs",
+           f"{len(loaded)} spare outputs connected" + (f": {', '.join(loaded[:4])}" if loaded else ""))
+
+
+def check_spare_chains(groups, members):
+    chained = sorted(inst.getName() for insts in groups.values() for inst in insts if inst.getName() in members)
+    result(bool(groups) and not chained, "spare scan",
+           f"{len(chained)} spares on the scan chains ({len(members)} chain members)"
+           + (f": {', '.join(chained[:4])}" if chained else ""))
+
+
+def spare_places(block):
+    return {inst.getName(): (inst.getMaster().getName(), inst.getBBox().xMin(), inst.getBBox().yMin(),
+                             inst.getOrient(), inst.getPlacementStatus())
+            for inst in block.getInsts() if is_spare(inst)}
+
+
+def check_spare_reference(block, reference, path):
+    before, after = spare_places(reference), spare_places(block)
+    missing = sorted(set(before) - set(after))
+    extra = sorted(set(after) - set(before))
+    changed = sorted(name for name in set(before) & set(after) if before[name][:4] != after[name][:4])
+    result(bool(before) and not missing and not extra and not changed, "spare keep",
+           f"{len(before)} spares in {path}, {len(missing)} missing, {len(extra)} added, "
+           f"{len(changed)} with another master, place or orientation"
+           + (f": {', '.join((missing + extra + changed)[:4])}" if missing or extra or changed else ""))
+    statuses = sorted({place[4] for place in after.values()})
+    print(f"note: spares placed {', '.join(statuses) or 'nowhere'} in the checked database")
+
+
+def check_spares(block, dbu, members):
+    groups = spare_groups(block)
+    centres = group_centres(groups, dbu)
+    points = row_points(block, dbu)
+    check_spare_cells(groups)
+    if groups:
+        spread = {group: max(((x - centres[group][0]) ** 2 + (y - centres[group][1]) ** 2) ** 0.5
+                             for x, y in (Box.of(inst.getBBox(), dbu).centre() for inst in insts))
+                  for group, insts in groups.items()}
+        widest = max(spread, key=spread.get)
+        print(f"note: a spare lies at most {spread[widest]:.2f} um from its group centre (group {widest})")
+    check_spare_reach(points, centres, len(block.getRows()))
+    check_spare_anchors(block, points, centres, dbu)
+    check_spare_ties(groups)
+    check_spare_chains(groups, members)
 
 
 def main():
@@ -323,12 +553,14 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--before-scan", action="store_true",
                         help="report the chain target as not yet stitched without failing")
+    parser.add_argument("--reference", help="placed database whose spares the checked one must keep unchanged")
     args = parser.parse_args()
     if args.before_scan:
         print("note: --before-scan given, the scan chain target is not judged")
 
+    # read_db aborts on a missing file rather than return
     db = odb.dbDatabase.create()
-    if odb.read_db(db, args.database) is None or db.getChip() is None:
+    if not os.path.isfile(args.database) or odb.read_db(db, args.database) is None or db.getChip() is None:
         result(False, "database", f"cannot read {args.database}")
         return 1
     block = db.getChip().getBlock()
@@ -339,7 +571,16 @@ def main():
     check_macros(block, core, dbu)
     check_pins(block, dbu)
     check_layers(block, db.getTech())
-    check_scan(block, args.before_scan)
+    members = check_scan(block, args.before_scan)
+    check_spares(block, dbu, members)
+
+    if args.reference:
+        reference = odb.dbDatabase.create()
+        if not os.path.isfile(args.reference) or odb.read_db(reference, args.reference) is None \
+                or reference.getChip() is None:
+            result(False, "spare keep", f"cannot read {args.reference}")
+        else:
+            check_spare_reference(block, reference.getChip().getBlock(), args.reference)
 
     print(f"FLOORPLAN CHECK {'FAIL: ' + ', '.join(sorted(set(failures))) if failures else 'PASS'}")
     return 1 if failures else 0

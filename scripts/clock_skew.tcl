@@ -18,49 +18,15 @@ read_db $database
 # all three corners, each with the one SPEF of the kit's extraction rules
 set corners {SS TT FF}
 define_corners {*}$corners
-set lib_dir $platform/lib/NLDM
-source $platform/liberty_suppressions.tcl
 foreach corner $corners {
-  foreach vt {LVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  }
-  foreach macro $macro_names {
-    read_liberty -corner $corner $lib_dir/$macro.lib
-  }
+  read_corner_libraries $corner $corner
   read_spef -corner $corner $parasitics
 }
 set ::clock_tree_built 1
 read_sdc constraints/mcv_func.sdc
 
-# Inputs that nothing reads have no wire in the SPEF. Any other driver
-# without parasitics means the SPEF belongs to another database.
-utl::redirectStringBegin
-report_parasitic_annotation -report_unannotated
-set annotation [utl::redirectStringEnd]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "report_parasitic_annotation gave no counts: $annotation"
-}
-if {$partial} {
-  fail "$partial drivers are partly annotated by $parasitics"
-}
-regexp {unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> listed
-set listed [string trim $listed]
-if {[llength $listed] != $unannotated} {
-  fail "report_parasitic_annotation names [llength $listed] of $unannotated unannotated drivers"
-}
-set block [ord::get_db_block]
-set unread {}
-foreach name $listed {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL" || ([$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]])} {
-    fail "$name drives a load but has no parasitics in $parasitics"
-  }
-  lappend unread $name
+if {[catch {unannotated_inputs $parasitics} unread]} {
+  fail $unread
 }
 
 # register arrivals, clock gates and SRAMs left out

@@ -2,12 +2,15 @@
 """Design figures against the targets that sign-off and the floorplan check leave to the project.
 
 Usage: python3 scripts/design_figures.py [FIGURES_REPORT]
-The report defaults to that of the latest stage with a clock tree (final, route, then cts).
+The report defaults to that of the latest stage with a clock tree (final, route, then cts). The spare
+cells are counted in that stage's database, which must lie beside the reports (STAGE.odb).
 """
 
 import os
 import re
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 REPORTS = Path(os.environ.get("BUILD_DIR", "build/mcv")) / "reports"
@@ -20,6 +23,21 @@ SLVT_LIMIT_PCT = 32.0
 # the balance that the specification asks of the port registers, 5% of the core period
 TREE_BALANCE_PS = 44.0
 SCAN_BALANCE = 1
+
+# instances, spare cells and their area, read from the stage's database
+SPARE_QUERY = """
+import odb, sys
+db = odb.dbDatabase.create()
+if odb.read_db(db, sys.argv[1]) is None or db.getChip() is None:
+    sys.exit(1)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+groups = {inst.getName().split("_")[1] for inst in spares}
+area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares) / dbu / dbu
+print(f"SPARES {len(block.getInsts())} {len(spares)} {len(groups)} {area:.3f} {core.dx() * core.dy() / dbu / dbu:.3f}")
+"""
 
 
 def fail(text):
@@ -58,6 +76,23 @@ def read_chains(path):
     return chains
 
 
+def read_spares(database):
+    if not database.exists():
+        fail(f"{database} does not exist")
+    with tempfile.NamedTemporaryFile("w", suffix=".py") as query:
+        query.write(SPARE_QUERY)
+        query.flush()
+        try:
+            done = subprocess.run(["openroad", "-python", "-exit", query.name, str(database)],
+                                  stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            fail(f"cannot count the spares of {database}: {error}")
+    found = re.search(r"^SPARES (\d+) (\d+) (\d+) ([\d.]+) ([\d.]+)$", done.stdout, re.M)
+    if done.returncode or not found:
+        fail(f"cannot count the spares of {database} (openroad exits {done.returncode})")
+    return int(found[1]), int(found[2]), int(found[3]), float(found[4]), float(found[5])
+
+
 def main():
     if len(sys.argv) > 1:
         figures = Path(sys.argv[1])
@@ -70,6 +105,10 @@ def main():
         fail(f"{figures} does not exist")
     clocks, (instances, fill, taps, slvt), utilization = read_figures(figures)
     chains = read_chains(REPORTS / "scan_chains.txt")
+    database = figures.parent.parent / f"{figures.name.removesuffix('_figures.txt')}.odb"
+    counted, spares, groups, spare_area, core_area = read_spares(database)
+    if counted != instances:
+        fail(f"{database} holds {counted} instances, {figures} gives {instances}")
 
     rows = []
 
@@ -77,6 +116,11 @@ def main():
         rows.append((target, figure, limit, "" if passed is None else "PASS" if passed else "FAIL"))
 
     row("utilization", f"{utilization:.0f}%", "")
+    cells = instances - fill - taps
+    row("instances (no fill, taps)", f"{cells}", "")
+    row("instances without spares", f"{cells - spares}", "")
+    row("spare cells", f"{spares} in {groups} groups" if spares else "0 (none in the database)", "")
+    row("spare cell area", f"{spare_area:.1f} um2, {100.0 * spare_area / core_area:.2f}% of core", "")
     share = 100.0 * slvt / max(1, instances - fill - taps)
     row("SLVT share of instances", f"{share:.1f}%", f"{SLVT_LIMIT_PCT:.0f}%", share <= SLVT_LIMIT_PCT)
 
@@ -104,7 +148,7 @@ def main():
     latches = sum(position == "-" for rows_of_chain in chains.values() for position, _ in rows_of_chain)
     row("crossings without lockup", f"{unlatched} ({latches} latches)", "0", unlatched == 0)
 
-    print(f"Figures from {figures} and {REPORTS / 'scan_chains.txt'}")
+    print(f"Figures from {figures}, {REPORTS / 'scan_chains.txt'} and {database}")
     print()
     print(f"{'target':<28}{'figure':>30}{'limit':>10}  result")
     for target, figure, limit, result in rows:

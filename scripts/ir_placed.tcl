@@ -49,25 +49,7 @@ set sources_file $reports/power_sources.toml
 if {[info exists ::env(IR_SOURCES)]} {
   set sources_file $::env(IR_SOURCES)
 }
-set stream [open $sources_file]
-set sources [read $stream]
-close $stream
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-foreach net {VDD VSS} volts [list $supply 0.0] {
-  if {![regexp -line "^sources\\.$net = (.*)\$" $sources -> points]} {
-    error "$sources_file has no feed points for $net"
-  }
-  set found [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $points]
-  if {![llength $found]} {
-    error "$sources_file gives no M9 feed point for $net"
-  }
-  set stream [open $work/$net.vsrc w]
-  foreach {-> x y} $found {
-    puts $stream "$x, $y, 1.6, $volts"
-  }
-  close $stream
-}
+write_feed_points $sources_file $work $supply
 
 set lines [list "Static IR drop of $build/place.odb at the full-load workload's power, fed at the bump feed points on M9"]
 lappend lines "Standard cells at the activity of $activity ([format %.2f $cells_mw] mW),"

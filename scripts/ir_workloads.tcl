@@ -35,42 +35,11 @@ foreach name {M8 V8 M9} {
   }
 }
 
-# feed points of the sign-off, each checked to lie on a bump pad of its net
+# feed points of the sign-off, each on a bump pad of its net
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set sites [bump_sites [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-set stream [open signoff/mcv.power.toml]
-set sources [read $stream]
-close $stream
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-foreach net {VDD VSS} volts [list $supply 0.0] {
-  if {![regexp -line "^sources\\.$net = (.*)\$" $sources -> points]} {
-    error "signoff/mcv.power.toml has no feed points for $net"
-  }
-  set found [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $points]
-  set stream [open $work/ir/$net.vsrc w]
-  foreach {-> x y} $found {
-    set pad {}
-    foreach site $sites {
-      lassign $site site_net site_x site_y
-      if {$site_net eq $net && abs($x - $site_x) <= $bump_pad / 2 && abs($y - $site_y) <= $bump_pad / 2} {
-        set pad $site
-      }
-    }
-    if {$pad eq ""} {
-      error "feed point ($x, $y) of $net lies on no $net bump pad"
-    }
-    dict set pads $net $pad 1
-    puts $stream "$x, $y, 1.6, $volts"
-  }
-  close $stream
-  dict set feed_count $net [expr {[llength $found] / 3}]
-  if {![dict get $feed_count $net]} {
-    error "signoff/mcv.power.toml gives no M9 feed point for $net"
-  }
-}
+set feeds [write_feed_points signoff/mcv.power.toml $work/ir $supply]
 
 # grid as built: straps by layer, vias by cut layer
 set straps {}
@@ -114,8 +83,8 @@ foreach swire [[$block findNet VDD] getSWires] {
 
 set lines [list "Static IR drop of $database at TT ($supply V), parasitics from $parasitics." \
   "Cells at the power of the bench's own runs, SRAMs at the specification's per-macro figures scaled by" \
-  "the measured access rates (an estimate). Fed only at [dict get $feed_count VDD] VDD and [dict get $feed_count VSS] VSS points of signoff/mcv.power.toml," \
-  "1.6 um squares on the M9 straps under [dict size [dict get $pads VDD]] VDD and [dict size [dict get $pads VSS]] VSS bump pads of $bump_pad um." ""]
+  "the measured access rates (an estimate). Fed only at [dict get $feeds VDD points] VDD and [dict get $feeds VSS points] VSS points of signoff/mcv.power.toml," \
+  "1.6 um squares on the M9 straps under [dict size [dict get $feeds VDD pads]] VDD and [dict size [dict get $feeds VSS pads]] VSS bump pads of $bump_pad um." ""]
 
 # the solver adds a given power to the Liberty power of an instance, and
 # keeps it for every later analysis, so the scaled case comes last

@@ -18,8 +18,9 @@ foreach cell $cells {
   set outputs {}
   set inputs {}
   foreach pin [get_pins -of_objects $cell] {
+    # an open output, as on a spare cell, gives NULL rather than nothing
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
       continue
     }
     if {[get_property $pin direction] eq "output"} {
@@ -44,12 +45,14 @@ foreach net [sta::find_all_clk_nets] {
 }
 close $stream
 
-# one set of reports per traced window
-foreach {run trace} $::env(POWER_TRACES) {
-  read_vcd -scope power_window/tb/dut $trace
-  report_activity_annotation > $::env(POWER_DIR)/$run.annotation.txt
-  report_power -digits 6 -format json > $::env(POWER_DIR)/$run.power.json
-  set stream [open $::env(POWER_DIR)/$run.instances.txt w]
+set stream [open $::env(POWER_DIR)/spare_cells.txt w]
+foreach cell [get_cells -quiet spare_*] {
+  puts $stream [get_full_name $cell]
+}
+close $stream
+
+proc write_instances {file cells} {
+  set stream [open $file w]
   foreach cell $cells {
     lassign [sta::instance_power $cell [sta::cmd_scene]] internal switching leakage
     if {$internal + $switching + $leakage > 0.0} {
@@ -57,4 +60,17 @@ foreach {run trace} $::env(POWER_TRACES) {
     }
   }
   close $stream
+}
+
+# one set of reports per traced window
+foreach {run trace} $::env(POWER_TRACES) {
+  read_vcd -scope power_window/tb/dut $trace
+  report_activity_annotation > $::env(POWER_DIR)/$run.annotation.txt
+  report_power -digits 6 -format json > $::env(POWER_DIR)/$run.power.json
+  write_instances $::env(POWER_DIR)/$run.instances.txt $cells
+}
+
+# without traces only leakage is wanted, which needs no activity
+if {[llength $::env(POWER_TRACES)] == 0} {
+  write_instances $::env(POWER_DIR)/leakage.instances.txt $cells
 }

@@ -3,6 +3,7 @@
 split by cell class and by unit, with the SRAM estimates and the idle rule for SRAM enables.
 
 Usage: python3 scripts/power_ratios.py [--odb DATABASE] [--spef SPEF] [--activity-only] [--idle-trace TRACE]
+                                      [--leakage-only]
 """
 
 import argparse
@@ -48,6 +49,7 @@ UNITS = (
                                 "table_", "axil_", "check_", "sequencer_")),
     ("BIST", ("u_bist", "bist_")),
     ("SRAM wrappers", ("g_desc", "g_stack", "u_mask", "u_range_a", "u_range_b")),
+    ("spare cells", ("spare_",)),
 )
 CLASSES = ("clock network", "clock gates", "registers", "combinational", "leakage")
 
@@ -298,6 +300,47 @@ def assign_units(cells, classes):
     return units, how
 
 
+def spare_leakage(work, instances):
+    """The spare cells' names and their summed leakage in mW from one instance report."""
+    spares = (work / "spare_cells.txt").read_text().split()
+    leakage = 0.0
+    for line in instances.read_text().splitlines():
+        words = line.split()
+        if len(words) != 4:
+            fail(f"unparsed line in {instances}: {line}")
+        if words[0].startswith("spare_"):
+            leakage += 1e3 * float(words[3])
+    return spares, leakage
+
+
+def leakage_only(database, spef, work):
+    run(OPENROAD + ["scripts/power.tcl"], work / "power.log",
+        tool_env(POWER_DB=database, POWER_SPEF=spef or "", POWER_DIR=work, POWER_TRACES=""))
+    instances = work / "leakage.instances.txt"
+    if not instances.exists() or not (work / "spare_cells.txt").exists():
+        fail(f"power.tcl wrote no leakage report, see {work / 'power.log'}")
+    cells = {name for name, (master, _, _) in read_cells(work).items() if not master.startswith("fake")}
+    total = 0.0
+    for line in instances.read_text().splitlines():
+        words = line.split()
+        if len(words) != 4:
+            fail(f"unparsed line in {instances}: {line}")
+        if words[0] in cells:
+            total += 1e3 * float(words[3])
+    if not total:
+        fail(f"no standard-cell leakage in {instances}")
+    spares, leakage = spare_leakage(work, instances)
+    lines = [f"Standard-cell leakage at TT (0.7 V, 25 C) of {database}, without activity", "",
+             f"{'cells':<28}{'count':>8}{'leakage uW':>12}{'share':>8}",
+             f"{'standard cells':<28}{len(cells):>8}{1e3 * total:>12.3f}{1:>8.1%}",
+             f"{'spare cells':<28}{len(spares):>8}{1e3 * leakage:>12.3f}{leakage / total:>8.1%}"]
+    if not spares:
+        lines.append("The database holds no spare cells, so their leakage is 0.")
+    (REPORTS / "power_leakage.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
+
 def table(rows, columns, width=10, label=26):
     lines = [f"{'':<{label}}" + "".join(f"{column:>{width}}" for column in columns)]
     for name, values in rows:
@@ -312,6 +355,8 @@ def main():
     parser.add_argument("--activity-only", action="store_true",
                         help="stop after the activity of the loads and the SRAM estimates, for the IR analysis")
     parser.add_argument("--idle-trace", help="count the SRAM enables in this trace of an idle window and stop")
+    parser.add_argument("--leakage-only", action="store_true",
+                        help="report the leakage of every cell and of the spares, without simulation")
     args = parser.parse_args()
 
     if args.odb is None:
@@ -326,6 +371,9 @@ def main():
     work = BUILD / "power" / stage
     work.mkdir(parents=True, exist_ok=True)
     REPORTS.mkdir(parents=True, exist_ok=True)
+
+    if args.leakage_only:
+        return leakage_only(args.odb, args.spef, work)
 
     netlist = export_netlist(args.odb, work)
     macros = macro_instances(netlist)
@@ -433,6 +481,17 @@ def main():
     for name, value, limit in checks:
         lines.append(f"{name:<40}{value:>9.1%}{limit:>9.0%}  {'FAIL' if value > limit else 'PASS'}")
     lines.append(f"{'SRAM enables in the idle window':<40}{idle_total:>9}{0:>9}  {'FAIL' if idle_total else 'PASS'}")
+
+    # spares are in the cells column; they draw leakage only, so they weigh most on the idle ratio
+    lines += ["", f"{'spare cells':<12}{'count':>6}" + "".join(f"{name + ' uW':>14}" for name in RUNS)]
+    spare_names, _ = spare_leakage(work, work / "workload.instances.txt")
+    spare_uw = {name: 1e3 * spare_leakage(work, work / f"{name}.instances.txt")[1] for name in RUNS}
+    lines.append(f"{'leakage':<12}{len(spare_names):>6}" + "".join(f"{spare_uw[name]:>14.3f}" for name in RUNS))
+    if spare_names:
+        lines.append(f"Spare leakage is {spare_uw['idle'] / (1e3 * cells['idle']):.2%} of the idle cell power "
+                     f"and {spare_uw['workload'] / (1e3 * cells['workload']):.2%} of full load.")
+    else:
+        lines.append("The database holds no spare cells, so their leakage is 0.")
 
     # signoff takes one figure per master, so each master gets its mean
     toml = ["[power]", "# estimate: kit SRAM figures scaled by the access rates of the full-load workload"]
