@@ -5,7 +5,8 @@
 # flow/eco_route.tcl. A round with nothing to repair, or one that did not
 # improve on the round before, writes a stop file instead. Every round, and
 # the report-only pass after the last, writes the figures of the database it
-# read to eco_measure_<round>.txt.
+# read to eco_measure_<round>.txt, and the slack change of the round before
+# on the paths that round did not touch.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -22,11 +23,6 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc centre {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
 
 report_figures eco_${round}_before
 utl::redirectFileBegin $reports/eco_${round}_paths.txt
@@ -55,15 +51,114 @@ foreach entry [register_clock_slews] {
   }
 }
 
+# The release must hold 11 ps of setup at SS and of hold at FF at sign-off,
+# whose derates and extraction the flow constraints share (r14 read +16.1
+# and +8.7 ps here and in sign-off). A round runs while either side is
+# under 12 ps.
+set floor 11.0
+set target 12.0
+set shortfall [expr {min(0.0, $setup - $floor) + min(0.0, $hold - $floor)}]
+
 # figures of the database this round starts from, for flow/eco.sh to keep
 # the best database of all rounds
 set out [open $build/eco_measure_$round.txt w]
-puts $out [format "%.3f %.3f %d %d" $setup $hold $electrical [dict size $slow_clocks]]
+puts $out [format "%.3f %.3f %d %d %.3f" $setup $hold $electrical [dict size $slow_clocks] $shortfall]
 close $out
 
 set log [open $reports/eco.txt a]
 puts $log [format "round %d, before: setup worst %.1f ps (slow), hold worst %.1f ps (fast), slew and capacitance violations %d, clock nets to buffer %d" \
   $round $setup $hold $electrical [dict size $slow_clocks]]
+flush $log
+
+# Worst path at every endpoint, setup at SS and hold at FF: its slack in ps
+# and the pins of its data path and capture clock path.
+proc endpoint_paths {} {
+  set paths {}
+  foreach {side corner} {max slow min fast} {
+    foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1] {
+      set endpoint $side/[get_full_name [$path_end pin]]
+      set slack [expr {[$path_end slack] * 1e12}]
+      if {[dict exists $paths $endpoint] && [lindex [dict get $paths $endpoint] 0] <= $slack} {
+        continue
+      }
+      set pins [lmap pin [[$path_end path] pins] {get_full_name $pin}]
+      set capture [$path_end target_clk_path]
+      if {$capture ne "NULL"} {
+        lappend pins {*}[lmap pin [$capture pins] {get_full_name $pin}]
+      }
+      dict set paths $endpoint [list $slack [join $pins]]
+    }
+  }
+  if {![dict size $paths]} {
+    error "no timed endpoint"
+  }
+  return $paths
+}
+
+# a path is touched when one of its pins, or the cell of one, was changed
+proc touched {pins changed} {
+  foreach pin $pins {
+    if {[dict exists $changed $pin] || [dict exists $changed [string range $pin 0 [string last / $pin]-1]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set paths [endpoint_paths]
+
+# Slack change of the round before on the endpoints whose worst paths,
+# before and after it, cross no pin or cell that it changed
+if {$round > 1} {
+  set last [expr {$round - 1}]
+  foreach file [list $build/eco_${last}_changed.txt $build/eco_${last}_untouched.txt] {
+    if {![file exists $file]} {
+      error "round $last left no [file tail $file]"
+    }
+  }
+  set changed {}
+  set in [open $build/eco_${last}_changed.txt]
+  while {[gets $in name] >= 0} {
+    dict set changed $name 1
+  }
+  close $in
+  set count {max 0 min 0}
+  set moved {max 0 min 0}
+  set largest {max {0.0 -} min {0.0 -}}
+  set in [open $build/eco_${last}_untouched.txt]
+  while {[gets $in line] >= 0} {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "eco_${last}_untouched.txt: cannot read '$line'"
+    }
+    lassign $line endpoint before
+    if {![dict exists $paths $endpoint]} {
+      continue
+    }
+    lassign [dict get $paths $endpoint] after pins
+    if {[touched $pins $changed]} {
+      continue
+    }
+    set side [lindex [split $endpoint /] 0]
+    dict incr count $side
+    set change [expr {$after - $before}]
+    if {abs($change) > 1.0} {
+      dict incr moved $side
+    }
+    if {abs($change) > abs([lindex [dict get $largest $side] 0])} {
+      dict set largest $side [list $change [string range $endpoint [string length $side/] end]]
+    }
+  }
+  close $in
+  if {[dict get $count max] == 0 || [dict get $count min] == 0} {
+    error "round $last: no endpoint left whose paths it did not touch"
+  }
+  lassign [dict get $largest max] setup_change setup_endpoint
+  lassign [dict get $largest min] hold_change hold_endpoint
+  puts $log [format "round %d, paths it did not touch: setup at SS on %d endpoints, %d moved over 1 ps, largest change %+.1f ps (%s); hold at FF on %d endpoints, %d moved over 1 ps, largest change %+.1f ps (%s)" \
+    $last [dict get $count max] [dict get $moved max] $setup_change $setup_endpoint \
+    [dict get $count min] [dict get $moved min] $hold_change $hold_endpoint]
+  flush $log
+}
 
 if {[info exists ::env(ECO_REPORT_ONLY)]} {
   puts $log "after round [expr {$round - 1}]: figures above"
@@ -71,19 +166,18 @@ if {[info exists ::env(ECO_REPORT_ONLY)]} {
   exit
 }
 
-# Stop when nothing is left, or when the last round, which started from a
-# violation, gained nothing. A round that started clean and whose routing
-# left a new violation (r10: hold +2.4 ps before, -3.6 ps after the route
-# from guides) is followed by another.
-set score [list $electrical [expr {min(0.0, $setup) + min(0.0, $hold)}]]
+# Stop when both sides reach the target, or when the last round, which
+# started short of it, gained nothing. A round that started clean and whose
+# routing left a new shortfall is followed by another.
+set score [list $electrical $shortfall]
 set stop ""
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [dict size $slow_clocks] == 0} {
+if {$setup >= $target && $hold >= $target && $electrical == 0 && [dict size $slow_clocks] == 0} {
   set stop "nothing left to repair"
 } elseif {$round > 1} {
-  lassign [read [set in [open $build/eco_score.txt]]] last_electrical last_negative
+  lassign [read [set in [open $build/eco_score.txt]]] last_electrical last_shortfall
   close $in
-  set last_clean [expr {$last_electrical == 0 && $last_negative == 0.0}]
-  if {!$last_clean && ($electrical > $last_electrical || ($electrical == $last_electrical && [lindex $score 1] <= $last_negative + 0.5))} {
+  set last_clean [expr {$last_electrical == 0 && $last_shortfall == 0.0}]
+  if {!$last_clean && ($electrical > $last_electrical || ($electrical == $last_electrical && $shortfall <= $last_shortfall + 0.5))} {
     set stop "no gain on round [expr {$round - 1}]"
   }
 }
@@ -99,9 +193,35 @@ if {$stop ne ""} {
   exit
 }
 
+proc cell_place {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  return [lsort [concat [lmap iterm [$net getITerms] {$iterm getName}] [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
 set unchanged {}
+set status {}
 foreach inst [$block getInsts] {
-  dict set unchanged [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set unchanged [$inst getName] [cell_place $inst]
+  dict set status [$inst getName] [$inst getPlacementStatus]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Spares keep master and place: the flip-flops and clock gates among them,
+# which carry no dont_touch for the tree builder, get it for the repair.
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend spares $inst
+  }
 }
 
 # Incremental global routing must see every new net, or the router finds
@@ -166,20 +286,29 @@ dict for {name net} $slow_clocks {
     $name [llength $far] [llength $loads] [$driver getName] $far_x $far_y]
 }
 
-# Every net is routed again from its guides after the repair, which moved
-# worst slack by 6.0 ps both ways (hold +2.4 to -3.6 ps at FF in r10, setup
-# +7.1 to +1.1 ps at SS in r12), so both margins are 10 ps. Each side is
-# repaired to its margin wherever it is short, also when nothing fails.
+# The held route leaves every other net as it was, so what still moves
+# after the repair is the wire of the repaired nets, which the repair sees
+# without parasitics (EST-0027). That wire slows a repaired setup path and
+# delays a hold path further, so setup is repaired to 15 ps, 3 ps above the
+# target, and hold to 13 ps. The global-route stage leaves hold at FF piled
+# up just under 15 ps (560 endpoints under 15 ps, 164 under 13 ps on r14's
+# route), and a hold margin of 15 ps took 677 hold buffers there.
+set setup_margin 15
+set hold_margin 13
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin 10 -cap_margin 10
+foreach inst $spares {
+  $inst setDoNotTouch 0
+}
 
-# only new and resized cells move in legalisation
+# Only new and resized cells move in legalisation. Fixed cells (spares are
+# FIRM) stay as they are, and every locked cell gets its own status back.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [cell_place $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -187,16 +316,26 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus [dict get $status [$inst getName]]
 }
 global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
 
-# nets on new, resized or moved cells are routed again
-set changed {}
-set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[string match spare_* $name] && (![dict exists $unchanged $name] || [dict get $unchanged $name] ne [cell_place $inst])} {
+    error "spare $name was changed by the repair"
+  }
+}
+
+# Nets on new, resized, moved or removed cells, and nets whose pins
+# changed, are routed again. Their pins and cells are what the round
+# touched.
+set changed {}
+set nets {}
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [cell_place $inst]} {
     lappend changed $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -205,6 +344,16 @@ foreach inst [$block getInsts] {
       }
     }
   }
+  dict unset unchanged $name
+}
+dict for {name place} $unchanged {
+  lappend changed $name
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set nets $name $net
+  }
 }
 set cleared 0
 dict for {name net} $nets {
@@ -212,7 +361,29 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
+  foreach pin [net_pins $net] {
+    dict set touched [string map {\\ {}} $pin] 1
+  }
 }
-puts $log "round $round: new, resized or moved cells [llength $changed], their nets [dict size $nets], wires cleared $cleared"
+foreach name $changed {
+  dict set touched [string map {\\ {}} $name] 1
+}
+puts $log "round $round: new, resized, moved or removed cells [llength $changed], their nets and nets with changed pins [dict size $nets], wires cleared $cleared"
 close $log
+
+# The endpoints whose worst paths the round did not touch are kept with
+# their slack, for the next measurement. Sta names pins as odb does, less
+# the escapes.
+set out [open $build/eco_${round}_changed.txt w]
+puts $out [join [dict keys $touched] \n]
+close $out
+set out [open $build/eco_${round}_untouched.txt w]
+dict for {endpoint entry} $paths {
+  lassign $entry slack pins
+  if {![touched $pins $touched]} {
+    puts $out [list $endpoint $slack]
+  }
+}
+close $out
+
 write_db $build/eco_${round}_placed.odb
