@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] annotation.tcl]
 
 proc fail {text} {
   puts "CLOCK SKEW FAIL: $text"
@@ -25,9 +26,10 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc constraints/mcv_func.sdc
 
-if {[catch {unannotated_inputs $parasitics} unread]} {
-  fail $unread
+if {[catch {open_drivers $parasitics} open]} {
+  fail $open
 }
+set unread [dict get $open inputs]
 
 # register arrivals, clock gates and SRAMs left out
 set registers [register_arrivals]
@@ -122,6 +124,7 @@ foreach name [lsort $sram_pins] {
   }
 }
 lappend lines "" "Drivers without parasitics, each an input that nothing reads: [expr {[llength $unread] ? [join $unread {, }] : {none}}]"
+lappend lines "Output pins left open, without parasitics: [llength [dict get $open outputs]]"
 
 file mkdir $reports
 set stream [open $reports/clock_skew.txt w]

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] annotation.tcl]
 
 proc fail {text} {
   puts "INTEGRATION FIGURES FAIL: $text"
@@ -16,7 +17,7 @@ if {[info exists ::env(READBACK)]} {
   read_db $views/mcv.odb
   read_libraries $corner
   read_spef $views/mcv.spef
-  if {[catch {unannotated_inputs $views/mcv.spef} message]} {
+  if {[catch {open_drivers $views/mcv.spef} message]} {
     fail $message
   }
   read_sdc $views/mcv_${mode}_[string tolower $corner].sdc
@@ -59,7 +60,7 @@ foreach corner $corners {
   read_corner_libraries $corner $corner
   read_spef -corner $corner $parasitics
 }
-if {[catch {unannotated_inputs $parasitics} message]} {
+if {[catch {open_drivers $parasitics} message]} {
   fail $message
 }
 
