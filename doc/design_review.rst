@@ -3,7 +3,8 @@ Gunnera-MCV design review
 
 Each row is a case in which the architecture failed, with its fix and the
 bench run, or the flow or sign-off report, that covers it. Rows DR1 to DR12
-are faults of the plan and rows R1 to R4 faults of the specification. Every
+are faults of the plan, rows S1 to S5 faults of the spare-cell plan of
+release 1.1, and rows R1 to R4 faults of the specification. Every
 fix is part of the specification, and no requirement was eased.
 
 A bench test named as passing passed on the RTL in ``signoff run --only
@@ -147,6 +148,53 @@ at 0. "Both netlists" below means these two gate-level runs.
        chunks.
      - ``workload`` (``enum_values_per_cycle`` = 8), passes on the RTL and
        both netlists (run r14)
+   * - S1
+     - A spare plain flip-flop (``DFFHQN``) would be swapped and stitched by
+       the scan stage like any register, and a dont_touch spare flip-flop
+       stops the clock tree builder (ODB-0370).
+     - high
+     - Spare flip-flops are ``SDFHx1`` and are not dont_touch. The scan
+       stage, the chains and the chain checks leave ``spare_*`` out by name,
+       and the tied clock pins keep them out of the tree.
+     - the clean release run r16, and the floorplan check's spare
+       and chain counts on their scan and final databases
+   * - S2
+     - A metal-only fix adds no buffer, and a route of every net from its
+       guides moved slack by up to 11 ps (r10, r14), so the +8.7 ps of hold
+       at FF of r14 would fail after such a fix.
+     - high
+     - The ECO routes only the nets that a round changes and holds every
+       other net's wiring, and release 1.1 is closed with at least 11 ps of
+       setup at SS and of hold at FF.
+     - the ECO's held-net route and the margins of r16 (+20.5 ps setup at SS, +12.9 ps hold at FF)
+   * - S3
+     - A spare flip-flop used on the nearest leaf can sit behind a stream
+       rank's clock gate and miss a register write's clear in idle cycles,
+       or on an early SRAM leaf and add hold demand.
+     - medium
+     - The specification's rule for using a spare flip-flop: a leaf whose
+       gate matches the new register's enable, or an ungated leaf with the
+       enable built from spares, with hold checked on the base's parasitics
+       before a group is chosen.
+     - the rule in the specification (Spare cells), and the bench and the
+       hold of the new paths in the release that makes the first fix
+   * - S4
+     - A plain spare flip-flop can never join a chain, so a fix that uses
+       one leaves the block short of full scan.
+     - medium
+     - Spare flip-flops are scan flip-flops (``SDFHx1``), stitched into a
+       chain through ``SI`` and ``SE`` when a fix uses them.
+     - the spare masters held by the floorplan check, and the scan shift
+       check through a stitched spare in the release that makes the first
+       fix
+   * - S5
+     - Groups fixed before global placement cannot know where the units
+       land, so the extra groups would miss the units they serve.
+     - low
+     - Groups are created after global placement, at the centroids of the
+       units' cells found by instance name.
+     - the floorplan check's places of the four unit groups (within 5 um
+       of the row point nearest each unit's centroid), r16
    * - R1
      - ``bist_mode`` was held by case analysis in func as well as bist, so
        its path into the block was never timed.

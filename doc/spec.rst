@@ -12,7 +12,28 @@ has no ready signal, and the parser sends only against credits that the block
 returns.
 
 Ports and registers are tabulated in :doc:`interface`. This is the
-specification of release 1.0, the block that commit 7241dd9 builds.
+specification of release 1.1, which adds spare cells (`Spare cells`_) to the
+function of release 1.0. The run records are in the runs folder.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - commit
+     - run
+     - sign-off
+   * - 1.0
+     - 7241dd9
+     - r10
+     - not signed off
+   * - 1.0, first signed-off build
+     - 75e83fc
+     - r14
+     - SIGNOFF PASS
+   * - 1.1, spare cells
+     - 5851bc4
+     - r16
+     - SIGNOFF PASS (r16: make signoff, --record and --release); see the README for what stays open
 
 .. _spec-chunks:
 

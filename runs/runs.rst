@@ -158,3 +158,33 @@ specification's uncertainty. Area is standard cells and macros.
      - 0 (router), DRC pass, no open net
      - 13,587
      - :doc:`r14_clean_signoff`
+   * - r15
+     - 75e83fc
+     - a second build through global route, compared stage by stage with r14
+     - +36.7 at global route
+     - 0
+     - +15.0 at global route
+     - 0
+     - not reached
+     - n/a
+     - :doc:`r15_repeat`
+   * - r16
+     - 5851bc4
+     - ``make signoff`` from a clean checkout with spare cells and the held-net ECO; SIGNOFF PASS, two project checks failed on a fault of their own, fixed in c2c6189
+     - 0 (worst +20.5)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0 (router), DRC pass, no open net
+     - 13,683
+     - :doc:`r16_release`
+   * - r17
+     - 5851bc4
+     - second clean build; same digests as r16 through global route, route ended by running out of memory
+     - +31.5 at global route
+     - 0
+     - +10.3 at global route
+     - 0
+     - not reached
+     - n/a
+     - :doc:`r16_release`

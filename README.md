@@ -19,56 +19,70 @@ in [doc/interface.rst](doc/interface.rst), what chip integration needs is in
 
 ## Release and sign-off state
 
-Release 1.0 is the block that commit 7241dd9 builds (run r10, not signed
-off, runs/r10_release.rst).
+| release | commit | run | sign-off |
+|---|---|---|---|
+| 1.0 | 7241dd9 | r10 (runs/r10_release.rst) | not signed off |
+| 1.0, first signed-off build | 75e83fc | r14 (runs/r14_clean_signoff.rst) | SIGNOFF PASS, `--record` 28 passed, `--release` 29 passed |
+| 1.1, spare cells | 5851bc4 | r16 (runs/r16_release.rst) | SIGNOFF PASS in its `make signoff`; `--record` SIGNOFF PASS (28 passed), `--release` SIGNOFF PASS (29 passed) |
 
-The signed-off layout is r14 (runs/r14_clean_signoff.rst): one `make
-signoff` of commit 75e83fc in a fresh clone with an empty build folder, from
-synthesis through the ECO's two rounds, the GDS, the views, the sign-off and
-the project's checks, without a stop or a hand step. On its database:
+Release 1.1 is r16, one `make signoff` of commit 5851bc4 in a fresh clone
+with an empty build folder. It adds 930 spare cells in 62 groups for a later
+change in metal alone, and closes with +20.5 ps of setup at SS and +12.9 ps
+of hold at FF in every mode. Its ECO ran one round and routed only the 168
+nets that the round changed, holding every other net's wiring.
 
-- `make signoff` in the clone: **SIGNOFF PASS**, 28 passed, and every project
-  check passed (`make signoff: every step passed`).
-  The lock check does not apply outside the project folder.
-- `signoff run signoff/mcv.toml -D build=<clone>/build/mcv --record` from
-  the project, with `signoff/pending` empty: **SIGNOFF PASS**, 28 passed.
-  It wrote `runs/signoff.csv` from this database.
-- `signoff run ... --release` on the same database, which allows nothing
-  open and compares the record: **SIGNOFF PASS**, 29 passed.
+Release 1.1 is not fully closed:
 
-`signoff/pending` is empty.
+- Two of the project's checks in r16's `make signoff` (`clock_skew` and
+  `integration_figures`) failed on a fault of their own: they took the 868
+  open spare outputs for drivers that had lost their parasitics. Commit
+  c2c6189 corrects them, and both pass when run again on r16's build folder.
+  So r16's make log ends `make signoff: failed: clock_skew
+  integration_figures`, and no single `make signoff` run has yet passed
+  every check on a release 1.1 database.
+- No second build of 5851bc4 reached the route. r17 gave r16's stage
+  digests through global route, and a trial build of the same flow gave
+  r16's digests through detailed route, but r17's route was ended by the
+  machine running out of memory.
+- The `core_clk` port windows (39.1, 31.7 and 27.9 ps at SS, TT and FF),
+  the clock-pin slew (45.2 ps) and the worst data slew (306.9 ps) meet their
+  limits but are worse than r14's (30.0, 20.4, 14.7, 43.0 and 287 ps).
+
+`signoff/pending` is empty. The first signed-off build, r14 (commit
+75e83fc), stays the reference for those figures.
 
 ## Targets and results
 
-Figures are from r14 (commit 75e83fc) unless the row says otherwise. Timing is at SS, TT and
-FF with extracted parasitics and 5% OCV, in all four modes.
+Figures are from r16 (commit 5851bc4) unless the row says otherwise. Timing
+is at SS, TT and FF with extracted parasitics and 5% OCV, in all four modes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, every mode | slack >= 0 at 889 ps | +16.1 ps at SS (r12: +1.1 ps) | r14 |
-| hold, every mode | slack >= 0 | +8.7 ps at FF, +16.5 ps at TT, +27.6 ps at SS | r14 |
-| slew and capacitance | Liberty's 320 ps and 23.04 fF | 0 pins over at every corner; worst 287 ps (SS) and 15.6 fF (FF) | r14 |
-| port registers at core_clk | within 44.45 ps of the mean | 30.0 ps at SS, 20.4 ps at TT, 14.7 ps at FF (1,458 registers) | r14 |
-| port registers at cfg_clk | within 88.9 ps of the mean | 25.3 ps at SS | r14 |
-| clock-pin slew at TT | at most 60 ps | 43.0 ps | r14 |
-| router violations, DRC, LVS | none | 0 violations, DRC passes (sign-off's sample of 50 of the die's 247 windows), LVS passes, no open net | r14 |
-| latency, ingress pin to egress pin | at most 9 cycles | 9 | bench, r14 |
-| chunk rate at full load | 1.0 | 1.000 | bench, r14 |
-| enum values per cycle | at least 4 | 8.000 (`CHECK_LANES` 8) | bench, r14 |
-| die area | at most 23,470 um2 | 23,468 um2 (187.33 by 125.28 um) | r14 |
-| starting utilization | 53% | 53.0% (55.8% placed, 59.6% routed with taps and buffers) | r14 |
-| placed instances | about 50,000 | 48,304 without fill, taps included (flow report after the ECO) | r14 |
-| SLVT share | at most 32% of instances | 0.2% (75 of 48,304 instances after the ECO); the project's figure check gives 0.6%, because it counts 174 SLVT fill cells beside them | r14 |
-| core_clk and cfg_clk insertion at SS | balanced to each other | 335.5 and 343.4 ps mean; skew 95.8 ps among core_clk registers, 114.7 ps with the SRAM clock pins | r14 |
-| static IR drop at full load | at most 2.4% (3% at 1.25 times) | 1.85% VDD and 1.99% VSS, fed at the bump pads (sign-off) | r14 |
-| idle standard-cell power | at most 15% of full load | 10.4% (2.37 of 22.83 mW) | r14 |
-| quarter-load standard-cell power | at most 40% of full load | 34.6% (7.90 mW) | r14 |
-| SRAM enables in the idle window | none | 0 | r14 |
-| BIST power | below full load | 63.8% of full load, cells and SRAM | r14 |
-| static IR drop, project's analysis | 2.4% (3% at 1.25 times) | full load 0.93% VDD, 1.15% VSS; 1.25 times 1.17%, 1.43% | r14 |
-| memory BIST on the final netlist | passes, and a forced fault is reported | passes (sign-off gatesim, and the project's gate-level run with a fault on `u_range_a`) | r14, runs/bist_gate.rst |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (default draw, r14), 28 of 30 with `--seed 4` (r10) | r14 |
-| coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | r14 |
+| core_clk setup, every mode | slack >= 0 at 889 ps; release 1.1: at least 11 ps | +20.5 ps at SS (r14: +16.1 ps) | r16 |
+| hold, every mode | slack >= 0; release 1.1: at least 11 ps at FF | +12.9 ps at FF, +18.5 ps at TT, +22.9 ps at SS (r14: +8.7 at FF) | r16 |
+| slew and capacitance | Liberty's 320 ps and 23.04 fF | 0 pins over at every corner; worst 306.9 ps (SS) and 15.8 fF (FF) | r16 |
+| port registers at core_clk | within 44.45 ps of the mean | 39.1 ps at SS, 31.7 ps at TT, 27.9 ps at FF (1,458 registers) | r16 |
+| port registers at cfg_clk | within 88.9 ps of the mean | 20.1 ps at SS | r16 |
+| clock-pin slew at TT | at most 60 ps | 45.2 ps | r16 |
+| router violations, DRC, LVS | none | 0 violations, DRC passes (sign-off's sample of 50 of the die's 247 windows), LVS passes, no open net | r16 |
+| latency, ingress pin to egress pin | at most 9 cycles | 9 | bench, r16 |
+| chunk rate at full load | 1.0 | 1.000 | bench, r16 |
+| enum values per cycle | at least 4 | 8.000 (`CHECK_LANES` 8) | bench, r16 |
+| die area | at most 23,470 um2 | 23,468 um2 (187.33 by 125.28 um) | r16 |
+| starting utilization | 53% | 53.0% (56.4% placed, 60% routed with taps, buffers and spares) | r16 |
+| placed instances | about 50,000 | 44,931 by the figure script (no fill; 930 of them spares), r14 44,562 | r16 |
+| spare cells | 60 to 80 groups, 900 to 1,200 cells, every row point within 15 um | 62 groups, 930 cells, farthest row point 13.06 um; every spare kept to the final database | r16 |
+| SLVT share | at most 32% of instances | 0.6% by the figure script, which counts SLVT fill cells too | r16 |
+| core_clk and cfg_clk insertion at SS | balanced to each other | 331.5 and 320.4 ps mean; skew 82.4 ps among core_clk registers, 102.6 ps with the SRAM clock pins | r16 |
+| static IR drop at full load | at most 2.4% (3% at 1.25 times) | 1.85% VDD and 1.99% VSS, fed at the bump pads (sign-off) | r16 |
+| idle standard-cell power | at most 15% of full load | 10.2% (2.33 of 22.76 mW); spare leakage 1.28 uW | r16 |
+| quarter-load standard-cell power | at most 40% of full load | 34.5% (7.84 mW) | r16 |
+| SRAM enables in the idle window | none | 0 | r16 |
+| BIST power | below full load | 63.9% of full load, cells and SRAM | r16 |
+| static IR drop, project's analysis | 2.4% (3% at 1.25 times) | full load 0.94% VDD, 1.18% VSS; 1.25 times 1.18%, 1.48% | r16 |
+| memory BIST on the final netlist | passes, and a forced fault is reported | passes (sign-off gatesim, and the project's gate-level run with a fault on `u_range_a`) | r16, runs/bist_gate.rst |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (default draw), 28 of 30 with `--seed 4` (r10) | r16 |
+| coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | r16 |
 
 Power figures are at TT with extracted parasitics. SRAM power is an
 estimate: the project's script scales the specification's per-macro figures
@@ -83,32 +97,37 @@ Closed: the specification, the reference model and its cases, the full and
 frozen RTL, the self-checking bench with a memory-fault run, mutants and
 coverage in CI, the constraints of all four modes, the flow from synthesis
 to GDS with layer RC and repair margins taken from a routed correlation
-(runs/r08), an ECO stage that repairs on extracted wires, routes again and
-keeps the best of its rounds, the hand-off views with their readback, power
-and IR reports of three workloads, gate-level BIST with a forced fault, and
-the integration notes. r14 met every sign-off class from a clean checkout
-in one `make signoff`, with setup at +16.1 ps, hold at +8.7 ps, the port
-windows at every corner, no slew or capacitance violation and no open net,
-and every project check passed on its results.
+(runs/r08), the hand-off views with their readback, power and IR reports of
+three workloads, gate-level BIST with a forced fault, and the integration
+notes. For release 1.1: spare cells created after global placement and held
+by the floorplan check from placement to the final database (with a fault
+test in CI), an ECO that routes only the nets it changes and holds the rest
+(runs/r16: 168 nets, 21 minutes, no fallback to the route from guides),
+the 11 ps margins, stage digests with `scripts/compare_builds.sh`, the
+cause of the earlier builds' difference (runs/r15: mirroring at the end of
+the tree stage followed the number of visible CPUs) and its fix, the
+integration figures that were labelled r07, now measured in `make
+signoff`, and WNS, TNS and the worst paths of every mode and corner
+(`reports/timing_table.txt`).
 
-Open: nothing of the sign-off. `doc/integration.rst` gives the r14
-figures, except those that no make build measures (the crossing slack with
-coincident edges and its tolerance, the clock means without the input
-driver, the derated `egr_valid` path and the SDC readback), which stay
-labelled r07.
+Open: the three release 1.1 items above (one `make signoff` passing every
+check, a second build through sign-off, and the port windows and slews
+against r14's).
 
 Known weaknesses: the counter bit-24 mutant of the `--seed 4` draw and the
 table sequencer's capture flag after a write survive, because no short run
 reaches them. The global-route estimate still overstates wire capacitance by
 about 30% (runs/r08). Sign-off's DRC runs on its own sample of 50 of the
-die's 247 windows. The ECO routes every net again from its guides, because
-an incremental route lost pin access across router worker boundaries
-(runs/r09), which costs over an hour a round, and the route from guides
-moves the worst slack by up to 11 ps either way after the repair. Hold at FF
-ended at +8.7 ps, under the ECO's 10 ps margin. Sign-off's lock check runs
-only in the project folder, so the `--record` and `--release` verdicts were
-taken there on the clone's build folder. Every path that touches an SRAM is
-timed and powered with the kit's typical-only estimates.
+die's 247 windows. In r16 the held route moved 145 setup endpoints that the
+round did not touch by more than 1 ps, at most 7.2 ps, which a metal-only
+change must allow for. `flow/corners.tcl` keeps an unused copy of the SPEF
+check that `scripts/annotation.tcl` replaces, so that release 1.1's stage
+inputs stay as built. The ECO's measure and sign-off's agreed to 0.01 ps in
+r14 and r16; why they parted in an earlier build of 71251ec was not found,
+because its databases were not kept. Sign-off's lock check runs only in the
+project folder, so the `--record` and `--release` verdicts were taken there
+on the clone's build folder. Every path that touches an SRAM is timed and
+powered with the kit's typical-only estimates.
 
 ## RTL freeze and outline
 
@@ -131,7 +150,9 @@ a cache folder.
 |---|---|
 | `make ci` | the test command: model self-test, sign-off lock, design, bench, coverage and mutants checks, flow through placement, floorplan check and early sign-off |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | one flow stage each, rerun only when its inputs' contents change |
-| `make check-floorplan` | holds the placed design to the floorplan targets |
+| `make check-floorplan` | holds the placed design to the floorplan and spare-cell targets, and shows the spare checks fail on a database with one spare removed and one moved (`tests/spare_faults.py`) |
+| `scripts/compare_builds.sh A B` | compares the stage digests of two build folders and names the first stage that differs |
+| `scripts/timing_table.py OUT` | WNS, TNS and the worst paths of every mode and corner from a sign-off run's folder (part of `make signoff`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan cts global_route route eco finish views` | the later flow stages (`eco` repairs timing on extracted wires and fills) and the hand-off views |
 | `make signoff` | every stage from synthesis, the whole sign-off run and the project's own checks (floorplan, four-state reset, scan shift, power by workload and idle SRAM enables, IR by workload, design figures, clock skew, view readback, gate-level BIST) |
@@ -140,7 +161,8 @@ a cache folder.
 | `make picture` | reduced pictures of the placed and routed block for `runs/` |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the bench cases |
 
-Detailed routing and each ECO round's routing take 70 to 85 minutes at 8
-threads, and a whole `make signoff` about four and three quarter hours
-(r14: global route 15 minutes, route 70, ECO 160 in two rounds, sign-off
-and the project's checks 30).
+Detailed routing takes 75 to 90 minutes at 8 threads, and a whole `make
+signoff` about three hours (r16: global route 17 minutes, route 89, ECO 21
+in one round, sign-off and the project's checks 35). Two routes side by side
+need about 40 GB of memory.
+
