@@ -86,6 +86,65 @@ proc register_clock_slews {} {
   return [lsort -real -decreasing -index 0 $slews]
 }
 
+# Splits a clock leaf net: a copy of its BUFx12 driver on the same input
+# net takes the half of the clock pins farther from the driver, cut along
+# their longer spread, so every register keeps its depth in the tree. Gives
+# what it did, for the log.
+proc split_leaf {net copy_name net_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [list $iterm {*}[centre $iterm]]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
+    error "clock net [$net getName] is not driven by a leaf buffer"
+  }
+
+  # cut the loads in two along their longer spread
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  lassign [centre $driver] driver_x driver_y
+  set far ""
+  set far_distance -1.0
+  foreach group [list $low $high] {
+    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $group
+      set far_distance $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $copy_name]
+  set copy_net [odb::dbNet_create $block $net_name]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {round($far_x * $dbu)}] [expr {round($far_y * $dbu)}]
+  $copy setPlacementStatus PLACED
+  return [format "%d of %d clock pins moved to a copy of %s at (%.1f, %.1f)" \
+    [llength $far] [llength $loads] [$driver getName] $far_x $far_y]
+}
+
 proc count_cells {pattern} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -147,35 +206,4 @@ proc report_figures {stage} {
   utl::redirectFileAppendBegin $reports/${stage}_figures.txt
   report_design_area
   utl::redirectFileEnd
-}
-
-# Inputs that nothing reads have no wire in the SPEF. Any other driver
-# without parasitics means the SPEF belongs to another database. Gives the
-# inputs without parasitics.
-proc unannotated_inputs {parasitics} {
-  utl::redirectStringBegin
-  report_parasitic_annotation -report_unannotated
-  set annotation [utl::redirectStringEnd]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "report_parasitic_annotation gave no counts: $annotation"
-  }
-  if {$partial} {
-    error "$partial drivers are partly annotated by $parasitics"
-  }
-  regexp {unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> listed
-  set listed [string trim $listed]
-  if {[llength $listed] != $unannotated} {
-    error "report_parasitic_annotation names [llength $listed] of $unannotated unannotated drivers"
-  }
-  set block [ord::get_db_block]
-  set unread {}
-  foreach name $listed {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || ([$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]])} {
-      error "$name drives a load but has no parasitics in $parasitics"
-    }
-    lappend unread $name
-  }
-  return $unread
 }

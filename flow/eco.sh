@@ -70,7 +70,8 @@ fi
 # keeps the best database of rounds 0 (the route) to $last, read by the
 # round after it: fewest slew and capacitance violations, then least
 # shortfall under the 11 ps floor (setup at SS plus hold at FF), then fewest
-# clock nets over 50 ps at SS, then the later round.
+# clock nets over 50 ps and data nets over 280 ps of slew, then the later
+# round.
 for k in $(seq 0 "$last"); do
   if [ ! -s "$build/eco_measure_$((k + 1)).txt" ]; then
     echo "eco: no figures for the database of round $k" >&2
@@ -79,7 +80,7 @@ for k in $(seq 0 "$last"); do
 done
 best=$(for k in $(seq 0 "$last"); do
   echo "$k $(cat "$build/eco_measure_$((k + 1)).txt")"
-done | awk 'NF != 6 { print "bad"; exit } { printf "%d %d %.3f %d\n", $1, $4, -$6, $5 }' |
+done | awk 'NF != 7 { print "bad"; exit } { printf "%d %d %.3f %d\n", $1, $4, -$6, $5 + $7 }' |
   sort -k2,2n -k3,3g -k4,4n -k1,1nr | head -n 1 | cut -d' ' -f1)
 case "$best" in
   ''|*[!0-9]*) echo "eco: cannot rank the rounds' figures" >&2; exit 1 ;;

@@ -22,7 +22,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/$previous.spef
 }
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 report_figures eco_${round}_before
 utl::redirectFileBegin $reports/eco_${round}_paths.txt
@@ -35,13 +34,13 @@ set hold [expr {[worst_slack fast min] * 1e12}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 # A leaf net whose register clock pins reach over 50 ps of slew at SS is
-# split, since sign-off allows 60 ps at TT. A copy of the leaf driver on the
-# same input net takes the half of the clock pins farther from it, so every
-# register keeps its depth in the tree. A buffer in series put the five
-# stream enable registers, port registers all, 29 ps later once routed, which
-# the hold repair did not see without parasitics on the new nets (-11.7 ps
-# at FF into u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI on the r10
-# database), and four port registers outside the port window at SS in r07.
+# split (split_leaf, flow/corners.tcl), since sign-off allows 60 ps at TT;
+# the tree stage splits leaves from 44 ps of estimated slew. A buffer in
+# series put the five stream enable registers, port registers all, 29 ps
+# later once routed, which the hold repair did not see without parasitics
+# on the new nets (-11.7 ps at FF into
+# u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI on the r10 database),
+# and four port registers outside the port window at SS in r07.
 set slow_clocks {}
 foreach entry [register_clock_slews] {
   lassign $entry slew name pin
@@ -50,6 +49,26 @@ foreach entry [register_clock_slews] {
     dict set slow_clocks [$net getName] $net
   }
 }
+
+# Data nets whose far loads reach over 280 ps of slew (sign-off allows
+# 320) at either corner get those loads on a buffer of their own, since
+# release 1.1 holds the worst data slew to r14's 287 ps. In r16 a BUFx10
+# drove 64 loads over 31 fF of wire and its farthest pins read 306.9 ps at
+# FF; the driver's own slew was 16 ps, so repair_design counted the net
+# (RSZ-0034) and left it as it was. The loads farther from the driver than
+# the median go on a BUFx4 at their centroid.
+set slew_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > 280.0} {
+    set net [get_nets -of_objects $pin]
+    if {[sta::sta_to_db_net $net] ne "NULL" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+      dict set slew_nets [get_full_name $net] $net
+    }
+  }
+}
+
+# the largest capacitance on a pin as a share of its limit, at either corner
+set capacitance_share [expr {1.0 - [sta::max_capacitance_check_slack_limit]}]
 
 # The release must hold 11 ps of setup at SS and of hold at FF at sign-off,
 # whose derates and extraction the flow constraints share (r14 read +16.1
@@ -62,12 +81,12 @@ set shortfall [expr {min(0.0, $setup - $floor) + min(0.0, $hold - $floor)}]
 # figures of the database this round starts from, for flow/eco.sh to keep
 # the best database of all rounds
 set out [open $build/eco_measure_$round.txt w]
-puts $out [format "%.3f %.3f %d %d %.3f" $setup $hold $electrical [dict size $slow_clocks] $shortfall]
+puts $out [format "%.3f %.3f %d %d %.3f %d" $setup $hold $electrical [dict size $slow_clocks] $shortfall [dict size $slew_nets]]
 close $out
 
 set log [open $reports/eco.txt a]
-puts $log [format "round %d, before: setup worst %.1f ps (slow), hold worst %.1f ps (fast), slew and capacitance violations %d, clock nets to buffer %d" \
-  $round $setup $hold $electrical [dict size $slow_clocks]]
+puts $log [format "round %d, before: setup worst %.1f ps (slow), hold worst %.1f ps (fast), slew and capacitance violations %d, clock nets to buffer %d, data nets to buffer %d, largest capacitance %.1f%% of its limit" \
+  $round $setup $hold $electrical [dict size $slow_clocks] [dict size $slew_nets] [expr {100.0 * $capacitance_share}]]
 flush $log
 
 # Worst path at every endpoint, setup at SS and hold at FF: its slack in ps
@@ -171,7 +190,8 @@ if {[info exists ::env(ECO_REPORT_ONLY)]} {
 # routing left a new shortfall is followed by another.
 set score [list $electrical $shortfall]
 set stop ""
-if {$setup >= $target && $hold >= $target && $electrical == 0 && [dict size $slow_clocks] == 0} {
+if {$setup >= $target && $hold >= $target && $electrical == 0 && [dict size $slow_clocks] == 0 && [dict size $slew_nets] == 0
+    && $capacitance_share <= 0.67} {
   set stop "nothing left to repair"
 } elseif {$round > 1} {
   lassign [read [set in [open $build/eco_score.txt]]] last_electrical last_shortfall
@@ -230,60 +250,34 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set split 0
 dict for {name net} $slow_clocks {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      lappend loads [list $iterm {*}[centre $iterm]]
-    }
-  }
-  if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
-    error "clock net $name is not driven by a leaf buffer"
-  }
-
-  # cut the loads in two along their longer spread
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -real -index $axis $loads]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lrange $sorted 0 [expr {$half - 1}]]
-  set high [lrange $sorted $half end]
-  lassign [centre $driver] driver_x driver_y
-  set far ""
-  set far_distance -1.0
-  foreach group [list $low $high] {
-    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-    set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
-    if {$distance > $far_distance} {
-      set far $group
-      set far_distance $distance
-      set far_x $x
-      set far_y $y
-    }
-  }
-
   incr split
-  set copy [odb::dbInst_create $block $buffer_master clock_split_${round}_$split]
-  set copy_net [odb::dbNet_create $block clock_split_net_${round}_$split]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach load $far {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $copy_net
+  puts $log "clock net $name: [split_leaf $net clock_split_${round}_$split clock_split_net_${round}_$split]"
+}
+
+dict for {name net} $slew_nets {
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    error "data net $name has no driver pin"
   }
-  $copy setLocation [expr {round($far_x * $dbu)}] [expr {round($far_y * $dbu)}]
-  $copy setPlacementStatus PLACED
-  puts $log [format "clock net %s: %d of %d clock pins moved to a copy of %s at (%.1f, %.1f)" \
-    $name [llength $far] [llength $loads] [$driver getName] $far_x $far_y]
+  lassign [centre [sta::sta_to_db_pin $driver]] driver_x driver_y
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [centre [sta::sta_to_db_pin $pin]] x y
+    lappend loads [list $pin [expr {hypot($x - $driver_x, $y - $driver_y)}] $x $y]
+  }
+  set far [lrange [lsort -real -index 1 $loads] [expr {[llength $loads] / 2}] end]
+  set x [expr {[tcl::mathop::+ 0.0 {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+  set y [expr {[tcl::mathop::+ 0.0 {*}[lmap load $far {lindex $load 3}]] / [llength $far]}]
+  # a lone far load gets the buffer halfway along its wire
+  if {[llength $far] == 1} {
+    set x [expr {($x + $driver_x) / 2.0}]
+    set y [expr {($y + $driver_y) / 2.0}]
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap load $far {lindex $load 0}] -location [list $x $y] \
+    -buffer_name slew_split_${round} -net_name slew_split_net_${round}
+  puts $log [format "data net %s: %d of %d loads on a buffer at (%.1f, %.1f)" $name [llength $far] [llength $loads] $x $y]
 }
 
 # The held route leaves every other net as it was, so what still moves
@@ -293,12 +287,15 @@ dict for {name net} $slow_clocks {
 # target, and hold to 13 ps. The global-route stage leaves hold at FF piled
 # up just under 15 ps (560 endpoints under 15 ps, 164 under 13 ps on r14's
 # route), and a hold margin of 15 ps took 677 hold buffers there.
+# Capacitance is held to 67% of each pin's limit, as r14's worst pin stood
+# (15.6 of 23.04 fF); on r16's final database that buffered one net, whose
+# AOI21x1 drove 15.8 fF at FF.
 set setup_margin 15
 set hold_margin 13
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 33
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 33
 foreach inst $spares {
   $inst setDoNotTouch 0
 }
