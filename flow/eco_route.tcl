@@ -227,12 +227,13 @@ if {$full} {
   # same session, so every pass runs in a session of its own. A held M2
   # wire over the pin of a new buffer blocks it in every round. Such held
   # nets are named in the markers from the router's fourth iteration on, so
-  # the first two passes end after the fifth (-droute_end_iter counts from
-  # 0), and the next pass routes them with the changed nets.
+  # the first four passes end after the fifth (-droute_end_iter counts from
+  # 0), and the next pass routes them with the changed nets. A trial of
+  # release 1.1's ECO on r16's route released held nets in three passes.
   hold_nets
   clear_pin_access
   set held_names [dict create {*}[concat {*}[lmap entry $held {list [[lindex $entry 0] getName] 1}]]]
-  route [expr {$pass < 3 ? 4 : 0}]
+  route [expr {$pass < 5 ? 4 : 0}]
   release_nets
 
   set blocking {}
@@ -250,7 +251,7 @@ if {$full} {
     puts "eco route: pass $pass, [dict size $blocking] held nets in the way: [dict keys $blocking]"
     exit 3
   }
-  if {$pass < 3 && [regexp -line {^\s*violation type} [markers]]} {
+  if {$pass < 5 && [regexp -line {^\s*violation type} [markers]]} {
     puts "eco route: pass $pass left violations among the routed nets alone"
     exit 3
   }
