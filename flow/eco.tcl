@@ -287,15 +287,19 @@ dict for {name net} $slew_nets {
 # target, and hold to 13 ps. The global-route stage leaves hold at FF piled
 # up just under 15 ps (560 endpoints under 15 ps, 164 under 13 ps on r14's
 # route), and a hold margin of 15 ps took 677 hold buffers there.
-# Capacitance is held to 67% of each pin's limit, as r14's worst pin stood
-# (15.6 of 23.04 fF); on r16's final database that buffered one net, whose
-# AOI21x1 drove 15.8 fF at FF.
+# Capacitance is held to 67% of each pin's limit ahead of the timing
+# repair, as r14's worst pin stood (15.6 of 23.04 fF); on r16's final
+# database that buffered one net, whose AOI21x1 drove 15.8 fF at FF. After
+# the timing repair it is held to 90% as before: there, in a trial on r16's
+# route, the second round's repair_design at 67% stopped with RSZ-0074 on a
+# net that a hold buffer had split, whose global route it could not follow
+# (a fault of the global router known upstream).
 set setup_margin 15
 set hold_margin 13
 repair_design -slew_margin 10 -cap_margin 33
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-repair_design -slew_margin 10 -cap_margin 33
+repair_design -slew_margin 10 -cap_margin 10
 foreach inst $spares {
   $inst setDoNotTouch 0
 }
