@@ -290,16 +290,25 @@ dict for {name net} $slew_nets {
 # Capacitance is held to 67% of each pin's limit ahead of the timing
 # repair, as r14's worst pin stood (15.6 of 23.04 fF); on r16's final
 # database that buffered one net, whose AOI21x1 drove 15.8 fF at FF. After
-# the timing repair it is held to 90% as before: there, in a trial on r16's
-# route, the second round's repair_design at 67% stopped with RSZ-0074 on a
-# net that a hold buffer had split, whose global route it could not follow
-# (a fault of the global router known upstream).
+# the timing repair it is held to 90% as before.
 set setup_margin 15
 set hold_margin 13
 repair_design -slew_margin 10 -cap_margin 33
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-repair_design -slew_margin 10 -cap_margin 10
+
+# In a trial of round 2 on r16's route, this repair stopped with RSZ-0074
+# at a 67% and at a 90% limit alike, on a net that a hold buffer had split
+# and whose global route it could not follow (a fault of the global router
+# known upstream: pins on two layers in one gcell lose their via). Only
+# that error is taken: what the repair did before it stands, the round's
+# log says so, and the next round measures slew and capacitance again.
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts $log "round $round: repair_design after the timing repair stopped with $message; the next round measures slew and capacitance again"
+}
 foreach inst $spares {
   $inst setDoNotTouch 0
 }
