@@ -188,3 +188,23 @@ specification's uncertainty. Area is standard cells and macros.
      - not reached
      - n/a
      - :doc:`r16_release`
+   * - r18
+     - dec8d82
+     - third clean build of the r16 flow; same digests as r16 through detailed route, stopped there to free memory
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`r19_release`
+   * - r19, r20
+     - 2856002
+     - two clean ``make signoff`` of the port-window and slew changes; same digests through detailed route
+     - +32.5 at global route
+     - 0
+     - +14.5 at global route
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`r19_release`

@@ -24,6 +24,7 @@ in [doc/interface.rst](doc/interface.rst), what chip integration needs is in
 | 1.0 | 7241dd9 | r10 (runs/r10_release.rst) | not signed off |
 | 1.0, first signed-off build | 75e83fc | r14 (runs/r14_clean_signoff.rst) | SIGNOFF PASS, `--record` 28 passed, `--release` 29 passed |
 | 1.1, spare cells | 5851bc4 | r16 (runs/r16_release.rst) | SIGNOFF PASS in its `make signoff`; `--record` SIGNOFF PASS (28 passed), `--release` SIGNOFF PASS (29 passed) |
+| 1.1 candidate, port windows and slews | 2856002 | r19 and r20 (runs/r19_release.rst) | two clean builds in progress; no verdict yet |
 
 Release 1.1 is r16, one `make signoff` of commit 5851bc4 in a fresh clone
 with an empty build folder. It adds 930 spare cells in 62 groups for a later
@@ -50,6 +51,16 @@ Release 1.1 is not fully closed:
 
 `signoff/pending` is empty. The first signed-off build, r14 (commit
 75e83fc), stays the reference for those figures.
+
+Commits c7454e7 to 2856002 change the tree stage and the ECO to close the
+third item (runs/r19_release.rst): clock gates whose port registers arrive
+late move ahead of their leaf buffer, port windows of 18 ps at SS and 12 ps
+at FF, leaf splits in the tree stage, data-net splits and a 67%
+capacitance repair in the ECO, and a held route of up to five passes. Two
+clean builds of 2856002, r19 and r20, gave the same stage digests through
+detailed route; until their sign-off is recorded, r16 (5851bc4) is the
+release 1.1 build, and the flow at the head of the repository has no
+sign-off run.
 
 ## Targets and results
 
@@ -120,9 +131,10 @@ reaches them. The global-route estimate still overstates wire capacitance by
 about 30% (runs/r08). Sign-off's DRC runs on its own sample of 50 of the
 die's 247 windows. In r16 the held route moved 145 setup endpoints that the
 round did not touch by more than 1 ps, at most 7.2 ps, which a metal-only
-change must allow for. `flow/corners.tcl` keeps an unused copy of the SPEF
-check that `scripts/annotation.tcl` replaces, so that release 1.1's stage
-inputs stay as built. The ECO's measure and sign-off's agreed to 0.01 ps in
+change must allow for. The ECO takes RSZ-0074 from the repair after the
+hold buffers as a logged stop (a fault of OpenROAD's global router, seen in
+a trial on r16's route), so that round's slew and capacitance repair can end
+early and the next round measures again. The ECO's measure and sign-off's agreed to 0.01 ps in
 r14 and r16; why they parted in an earlier build of 71251ec was not found,
 because its databases were not kept. Sign-off's lock check runs only in the
 project folder, so the `--record` and `--release` verdicts were taken there
