@@ -12,10 +12,10 @@ Figures below name the run that made them. They come from run r14, a clean
 GDS, ran two ECO rounds and kept the database of the second, built the
 hand-off views from it and ran the sign-off and the project's own checks.
 Release 1.1 adds spare cells to the same function (`Spare cells`_). Its
-build r16, a clean ``make signoff`` of commit 5851bc4, gives the figures of
+build r19, a clean ``make signoff`` of commit 2856002, gives the figures of
 the clock crossings, the clock means from the pin, the ``egr_valid`` path
-and the SDC readback, which its ``make signoff`` now measures, and the
-figures of the spare cells. Those figures are labelled r16.
+and the SDC readback, which its ``make signoff`` measures, and the
+figures of the spare cells. Those figures are labelled r19.
 
 Sign-off of r14 gave SIGNOFF PASS, with 28 checks passed and lock, frozen,
 antenna, rebuilt, levels and faults not applicable. Every one of the
@@ -220,8 +220,8 @@ the same means.
 
 In r14 the ``cfg_clk`` mean lies 31.8 ps after the ``core_clk`` mean at SS
 and 17.4 ps after it at FF. From the pin without the input driver the means
-are 27.2 ps (``core_clk``) and 25.3 ps (``cfg_clk``) below the means with the
-driver at SS, and 10.1 and 9.4 ps below them at FF (r16,
+are 27.3 ps (``core_clk``) and 25.6 ps (``cfg_clk``) below the means with the
+driver at SS, and 10.5 and 9.5 ps below them at FF (r19,
 ``scripts/integration_figures.tcl`` in ``make signoff``).
 
 The crossings leave little room for skew between the two pins. A skew
@@ -229,7 +229,7 @@ between the pins moves the slack of each crossing path by its full amount.
 The slack of each crossing alone, register to register, is measured by
 ``scripts/integration_figures.tcl`` in ``make signoff``.
 
-.. list-table:: Crossing slack with coincident edges at the two pins (r16)
+.. list-table:: Crossing slack with coincident edges at the two pins (r19)
    :header-rows: 1
 
    * - crossing
@@ -237,17 +237,17 @@ The slack of each crossing alone, register to register, is measured by
      - hold at FF (ps)
      - a late ``cfg_clk`` edge
    * - ``core_clk`` to ``cfg_clk``
-     - +235.1
-     - +19.8
+     - +239.5
+     - +17.9
      - eats the hold slack
    * - ``cfg_clk`` to ``core_clk``
-     - +279.3
-     - +14.4
+     - +222.4
+     - +14.0
      - eats the setup slack
 
 A ``cfg_clk`` edge that arrives early eats the other two figures. The
-block tolerates a ``cfg_clk`` edge up to 19.8 ps after the ``core_clk``
-edge at FF and up to 14.4 ps before it (r16). The r07 method is not on
+block tolerates a ``cfg_clk`` edge up to 17.9 ps after the ``core_clk``
+edge at FF and up to 14.0 ps before it (r19). The r07 method is not on
 record, so its figures (+4.5 and -3.4 ps of hold) are not compared with
 these.
 The chip must drive both pins from one balanced point.
@@ -406,9 +406,9 @@ as follows:
 #. The models carry no input driver, because a driving cell in the
    constraints would be counted into every arc. The chip times its own
    drivers and loads.
-#. The models carry no OCV derate. In r16 the derated path at SS from
-   ``core_clk`` to ``egr_valid`` is 546.2 ps and the same path without derate
-   520.2 ps, against the model's 519.3 to 524.1 ps between 2.9 and 5.8 fF. The
+#. The models carry no OCV derate. In r19 the derated path at SS from
+   ``core_clk`` to ``egr_valid`` is 550.1 ps and the same path without derate
+   523.9 ps, against the model's 522.9 to 527.8 ps between 2.9 and 5.8 fF. The
    chip applies its own 5% to them, as the block's sign-off does, and 10%
    where an arc ends at an SRAM pin (``cfg_rst_n`` reaches the enables of the
    range tables).
@@ -425,12 +425,12 @@ external delay names its reference register with ``-reference_pin``, picked
 at that corner as the register nearest the mean arrival (in r14 at SS in func
 mode ``u_enum.bound[73]_reg/CLK`` for ``core_clk`` and
 ``command_wdata[10]_reg/CLK`` for ``cfg_clk``). Read back on the hand-off
-database and SPEF of r16, the func and bist views give that run's sign-off
-figures (setup +20.5 ps at SS, hold +12.9 ps at FF). In shift mode OpenSTA
+database and SPEF of r19, the func and bist views give that run's sign-off
+figures (setup +21.0 ps at SS, hold +13.0 ps at FF). In shift mode OpenSTA
 passes no rising edge through a clock gate whose test enable is held at 1,
 so it leaves the paths of the registers behind the gates untimed (11,085
-unconstrained endpoints with the r16 shift view at SS). Sign-off times them,
-and gives 22.9 ps of hold at SS in shift in r16 against 38.9 ps in OpenSTA
+unconstrained endpoints with the r19 shift view at SS). Sign-off times them,
+and gives 27.2 ps of hold at SS in shift in r19 against 39.4 ps in OpenSTA
 with the shift view.
 
 Scan
@@ -716,10 +716,10 @@ From release 1.1 the block carries 930 spare cells in 62 groups of 15
 ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``XNOR2x2``, ``BUFx4``, ``ICGx1`` and
 ``TIELOx1``) for a later change in metal alone. 58 groups stand on a 10 by 7
 grid over the core (cells of 18.5 by 17.6 um, none under a macro), so that
-no point of a row lies more than 13.1 um from a group (r16). Four more
+no point of a row lies more than 13.1 um from a group (r19, as r16). Four more
 stand at the units that a control fix most likely touches:
 
-.. list-table:: Unit groups (r16, group centre in um)
+.. list-table:: Unit groups (r19, as r16, group centre in um)
    :header-rows: 1
 
    * - group

@@ -30,10 +30,14 @@ function of release 1.0. The run records are in the runs folder.
      - 75e83fc
      - r14
      - SIGNOFF PASS
-   * - 1.1, spare cells
+   * - 1.1, spare cells, first build
      - 5851bc4
      - r16
-     - SIGNOFF PASS (r16: make signoff, --record and --release); see the README for what stays open
+     - SIGNOFF PASS; two project checks failed on a fault of their own
+   * - 1.1
+     - 2856002
+     - r19, repeated by r20
+     - SIGNOFF PASS in both builds, --record and --release SIGNOFF PASS; see the README for what stays open
 
 .. _spec-chunks:
 

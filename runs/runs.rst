@@ -200,11 +200,11 @@ specification's uncertainty. Area is standard cells and macros.
      - :doc:`r19_release`
    * - r19, r20
      - 2856002
-     - two clean ``make signoff`` of the port-window and slew changes; same digests through detailed route
-     - +32.5 at global route
+     - release 1.1: two clean ``make signoff`` with the port-window and slew changes; SIGNOFF PASS in both, same digest at every stage
+     - 0 (worst +21.0)
      - 0
-     - +14.5 at global route
+     - +13.0 (FF)
      - 0
-     - 0 (router)
-     - n/a
+     - 0 (router), DRC pass, no open net
+     - 13,732
      - :doc:`r19_release`

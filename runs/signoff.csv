@@ -6,15 +6,15 @@ mcv,bench_enum_values_per_cycle,8
 mcv,bench_latency_cycles,9
 mcv,bench_window_end_ns,3148.39
 mcv,bench_window_start_ns,1766
-mcv,cell_area_um2,6129.96
+mcv,cell_area_um2,6179.44
 mcv,core_area_um2,22797.6
 mcv,die_area_um2,23468.2
 mcv,excepted_endpoints,0
 mcv,exceptions,9
-mcv,hold_slack_ns,0.012929
+mcv,hold_slack_ns,0.013012
 mcv,period_ns,0.889
-mcv,power_mw,57.289
-mcv,setup_slack_ns,0.020478
+mcv,power_mw,57.4029
+mcv,setup_slack_ns,0.020997
 mcv,synth_cells,35431
 mcv,timed_endpoints,57642
-mcv,wire_length_um,411850
+mcv,wire_length_um,415562

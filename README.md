@@ -23,77 +23,58 @@ in [doc/interface.rst](doc/interface.rst), what chip integration needs is in
 |---|---|---|---|
 | 1.0 | 7241dd9 | r10 (runs/r10_release.rst) | not signed off |
 | 1.0, first signed-off build | 75e83fc | r14 (runs/r14_clean_signoff.rst) | SIGNOFF PASS, `--record` 28 passed, `--release` 29 passed |
-| 1.1, spare cells | 5851bc4 | r16 (runs/r16_release.rst) | SIGNOFF PASS in its `make signoff`; `--record` SIGNOFF PASS (28 passed), `--release` SIGNOFF PASS (29 passed) |
-| 1.1 candidate, port windows and slews | 2856002 | r19 and r20 (runs/r19_release.rst) | two clean builds in progress; no verdict yet |
+| 1.1, spare cells, first build | 5851bc4 | r16 (runs/r16_release.rst) | SIGNOFF PASS; two project checks failed on a fault of their own |
+| 1.1 | 2856002 | r19, repeated by r20 (runs/r19_release.rst) | SIGNOFF PASS in both builds' `make signoff`; `--record` SIGNOFF PASS (28 passed), `--release` SIGNOFF PASS (29 passed) |
 
-Release 1.1 is r16, one `make signoff` of commit 5851bc4 in a fresh clone
-with an empty build folder. It adds 930 spare cells in 62 groups for a later
-change in metal alone, and closes with +20.5 ps of setup at SS and +12.9 ps
-of hold at FF in every mode. Its ECO ran one round and routed only the 168
-nets that the round changed, holding every other net's wiring.
+Release 1.1 is r19, one `make signoff` of commit 2856002 in a fresh clone
+with an empty build folder, and r20, a second clone of the same commit
+built beside it, which gave the same digest for every stage from synthesis
+to the final database and SIGNOFF PASS too. It adds 930 spare cells in 62
+groups for a later change in metal alone, and closes with +21.0 ps of setup
+at SS and +13.0 ps of hold at FF in every mode. Its ECO ran three rounds,
+each routing only the nets it changed and holding every other net's wiring.
+Every project check of r19's `make signoff` passed (`make signoff: every
+step passed`).
 
-Release 1.1 is not fully closed:
-
-- Two of the project's checks in r16's `make signoff` (`clock_skew` and
-  `integration_figures`) failed on a fault of their own: they took the 868
-  open spare outputs for drivers that had lost their parasitics. Commit
-  c2c6189 corrects them, and both pass when run again on r16's build folder.
-  So r16's make log ends `make signoff: failed: clock_skew
-  integration_figures`, and no single `make signoff` run has yet passed
-  every check on a release 1.1 database.
-- No second build of 5851bc4 reached the route. r17 gave r16's stage
-  digests through global route, and a trial build of the same flow gave
-  r16's digests through detailed route, but r17's route was ended by the
-  machine running out of memory.
-- The `core_clk` port windows (39.1, 31.7 and 27.9 ps at SS, TT and FF),
-  the clock-pin slew (45.2 ps) and the worst data slew (306.9 ps) meet their
-  limits but are worse than r14's (30.0, 20.4, 14.7, 43.0 and 287 ps).
-
-`signoff/pending` is empty. The first signed-off build, r14 (commit
-75e83fc), stays the reference for those figures.
-
-Commits c7454e7 to 2856002 change the tree stage and the ECO to close the
-third item (runs/r19_release.rst): clock gates whose port registers arrive
-late move ahead of their leaf buffer, port windows of 18 ps at SS and 12 ps
-at FF, leaf splits in the tree stage, data-net splits and a 67%
-capacitance repair in the ECO, and a held route of up to five passes. Two
-clean builds of 2856002, r19 and r20, gave the same stage digests through
-detailed route; until their sign-off is recorded, r16 (5851bc4) is the
-release 1.1 build, and the flow at the head of the repository has no
-sign-off run.
+Against r14, release 1.1 is as good or better in setup, hold, clock-pin
+slew (41.6 ps), worst data slew (275.8 ps), capacitance (13.3 fF) and the
+core_clk port window at SS (28.7 ps). The core_clk port windows at TT and FF
+(24.5 ps at both, limit 44.45) are better than r16's (31.7, 27.9) but not
+as good as r14's (20.4, 14.7); that item of release 1.1 stays open
+(runs/r19_release.rst gives the cause found). `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from r16 (commit 5851bc4) unless the row says otherwise. Timing
+Figures are from r19 (commit 2856002) unless the row says otherwise. Timing
 is at SS, TT and FF with extracted parasitics and 5% OCV, in all four modes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, every mode | slack >= 0 at 889 ps; release 1.1: at least 11 ps | +20.5 ps at SS (r14: +16.1 ps) | r16 |
-| hold, every mode | slack >= 0; release 1.1: at least 11 ps at FF | +12.9 ps at FF, +18.5 ps at TT, +22.9 ps at SS (r14: +8.7 at FF) | r16 |
-| slew and capacitance | Liberty's 320 ps and 23.04 fF | 0 pins over at every corner; worst 306.9 ps (SS) and 15.8 fF (FF) | r16 |
-| port registers at core_clk | within 44.45 ps of the mean | 39.1 ps at SS, 31.7 ps at TT, 27.9 ps at FF (1,458 registers) | r16 |
-| port registers at cfg_clk | within 88.9 ps of the mean | 20.1 ps at SS | r16 |
-| clock-pin slew at TT | at most 60 ps | 45.2 ps | r16 |
-| router violations, DRC, LVS | none | 0 violations, DRC passes (sign-off's sample of 50 of the die's 247 windows), LVS passes, no open net | r16 |
-| latency, ingress pin to egress pin | at most 9 cycles | 9 | bench, r16 |
-| chunk rate at full load | 1.0 | 1.000 | bench, r16 |
-| enum values per cycle | at least 4 | 8.000 (`CHECK_LANES` 8) | bench, r16 |
-| die area | at most 23,470 um2 | 23,468 um2 (187.33 by 125.28 um) | r16 |
-| starting utilization | 53% | 53.0% (56.4% placed, 60% routed with taps, buffers and spares) | r16 |
-| placed instances | about 50,000 | 44,931 by the figure script (no fill; 930 of them spares), r14 44,562 | r16 |
-| spare cells | 60 to 80 groups, 900 to 1,200 cells, every row point within 15 um | 62 groups, 930 cells, farthest row point 13.06 um; every spare kept to the final database | r16 |
-| SLVT share | at most 32% of instances | 0.6% by the figure script, which counts SLVT fill cells too | r16 |
-| core_clk and cfg_clk insertion at SS | balanced to each other | 331.5 and 320.4 ps mean; skew 82.4 ps among core_clk registers, 102.6 ps with the SRAM clock pins | r16 |
-| static IR drop at full load | at most 2.4% (3% at 1.25 times) | 1.85% VDD and 1.99% VSS, fed at the bump pads (sign-off) | r16 |
-| idle standard-cell power | at most 15% of full load | 10.2% (2.33 of 22.76 mW); spare leakage 1.28 uW | r16 |
-| quarter-load standard-cell power | at most 40% of full load | 34.5% (7.84 mW) | r16 |
-| SRAM enables in the idle window | none | 0 | r16 |
-| BIST power | below full load | 63.9% of full load, cells and SRAM | r16 |
-| static IR drop, project's analysis | 2.4% (3% at 1.25 times) | full load 0.94% VDD, 1.18% VSS; 1.25 times 1.18%, 1.48% | r16 |
-| memory BIST on the final netlist | passes, and a forced fault is reported | passes (sign-off gatesim, and the project's gate-level run with a fault on `u_range_a`) | r16, runs/bist_gate.rst |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (default draw), 28 of 30 with `--seed 4` (r10) | r16 |
-| coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | r16 |
+| core_clk setup, every mode | slack >= 0 at 889 ps; release 1.1: at least 11 ps | +21.0 ps at SS (r14: +16.1 ps) | r19 |
+| hold, every mode | slack >= 0; release 1.1: at least 11 ps at FF | +13.0 ps at FF, +18.2 ps at TT, +27.2 ps at SS (r14: +8.7 at FF) | r19 |
+| slew and capacitance | Liberty's 320 ps and 23.04 fF | 0 pins over at every corner; worst 275.8 ps (SS) and 13.3 fF (FF) (r14: 287.4 ps, 15.6 fF) | r19 |
+| port registers at core_clk | within 44.45 ps of the mean | 28.7 ps at SS, 24.5 ps at TT, 24.5 ps at FF (1,458 registers; r14: 30.0, 20.4, 14.7) | r19 |
+| port registers at cfg_clk | within 88.9 ps of the mean | 17.8 ps at SS | r19 |
+| clock-pin slew at TT | at most 60 ps | 41.6 ps (r14: 43.0) | r19 |
+| router violations, DRC, LVS | none | 0 violations, DRC passes (sign-off's sample of 50 of the die's 247 windows), LVS passes, no open net | r19 |
+| latency, ingress pin to egress pin | at most 9 cycles | 9 | bench, r19 |
+| chunk rate at full load | 1.0 | 1.000 | bench, r19 |
+| enum values per cycle | at least 4 | 8.000 (`CHECK_LANES` 8) | bench, r19 |
+| die area | at most 23,470 um2 | 23,468 um2 (187.33 by 125.28 um) | r19 |
+| starting utilization | 53% | 53.0% (56.4% placed, 60% routed with taps, buffers and spares) | r19 |
+| placed instances | about 50,000 | 45,537 by the figure script (no fill or taps; 930 of them spares, 44,607 without), r14 44,562 | r19 |
+| spare cells | 60 to 80 groups, 900 to 1,200 cells, every row point within 15 um | 62 groups, 930 cells, farthest row point 13.06 um; every spare kept to the final database | r19 |
+| SLVT share | at most 32% of instances | 0.2% by the figure script | r19 |
+| core_clk and cfg_clk insertion at SS | balanced to each other | 329.0 and 319.9 ps mean (tree balance 9.1 ps); skew 92.2 ps among core_clk registers | r19 |
+| static IR drop at full load | at most 2.4% (3% at 1.25 times) | 1.85% VDD and 2.00% VSS, fed at the bump pads (sign-off) | r19 |
+| idle standard-cell power | at most 15% of full load | 10.2% (2.34 of 23.01 mW); spare leakage 1.28 uW | r19 |
+| quarter-load standard-cell power | at most 40% of full load | 34.4% (7.92 mW) | r19 |
+| SRAM enables in the idle window | none | 0 | r19 |
+| BIST power | below full load | 63.6% of full load, cells and SRAM | r19 |
+| static IR drop, project's analysis | 2.4% (3% at 1.25 times) | full load 0.94% VDD, 1.20% VSS; 1.25 times 1.18%, 1.50% | r19 |
+| memory BIST on the final netlist | passes, and a forced fault is reported | passes (sign-off gatesim, and the project's gate-level run with a fault on `u_range_a`) | r19, runs/bist_gate.rst |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (default draw), 28 of 30 with `--seed 4` (r10) | r19 |
+| coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | r19 |
 
 Power figures are at TT with extracted parasitics. SRAM power is an
 estimate: the project's script scales the specification's per-macro figures
@@ -113,29 +94,33 @@ three workloads, gate-level BIST with a forced fault, and the integration
 notes. For release 1.1: spare cells created after global placement and held
 by the floorplan check from placement to the final database (with a fault
 test in CI), an ECO that routes only the nets it changes and holds the rest
-(runs/r16: 168 nets, 21 minutes, no fallback to the route from guides),
-the 11 ps margins, stage digests with `scripts/compare_builds.sh`, the
+(r19: three rounds of 82, 63 and 10 cells, up to five passes each, no
+fallback to the route from guides), the 11 ps margins, two builds of the
+release commit with the same digest at every stage (r19, r20), the
+clock-pin slew, worst data slew and capacitance at or better than r14's, stage digests with `scripts/compare_builds.sh`, the
 cause of the earlier builds' difference (runs/r15: mirroring at the end of
 the tree stage followed the number of visible CPUs) and its fix, the
 integration figures that were labelled r07, now measured in `make
 signoff`, and WNS, TNS and the worst paths of every mode and corner
 (`reports/timing_table.txt`).
 
-Open: the three release 1.1 items above (one `make signoff` passing every
-check, a second build through sign-off, and the port windows and slews
-against r14's).
+Open: the core_clk port windows at TT and FF (24.5 ps at both in r19)
+against r14's 20.4 and 14.7 ps.
 
 Known weaknesses: the counter bit-24 mutant of the `--seed 4` draw and the
 table sequencer's capture flag after a write survive, because no short run
 reaches them. The global-route estimate still overstates wire capacitance by
 about 30% (runs/r08). Sign-off's DRC runs on its own sample of 50 of the
-die's 247 windows. In r16 the held route moved 145 setup endpoints that the
-round did not touch by more than 1 ps, at most 7.2 ps, which a metal-only
-change must allow for. The ECO takes RSZ-0074 from the repair after the
-hold buffers as a logged stop (a fault of OpenROAD's global router, seen in
-a trial on r16's route), so that round's slew and capacitance repair can end
-early and the next round measures again. The ECO's measure and sign-off's agreed to 0.01 ps in
-r14 and r16; why they parted in an earlier build of 71251ec was not found,
+die's 247 windows. The held route moves paths that a round did not
+touch: in r19's first round, which released 27 held nets in five passes,
+1,100 setup endpoints moved by more than 1 ps, up to 13.1 ps, and hold at
+FF fell to -7.7 ps before rounds 2 and 3 repaired it; a metal-only change
+must allow for that. The ECO takes RSZ-0074 from its repair after the hold
+buffers as a logged stop (a fault of OpenROAD's global router; r19's round
+3 met it), so that round's slew and capacitance repair can end early and
+the next round measures again. The tree stage's leaf selection and the
+ECO's share six lines of the same shape (`duplicates`). The ECO's measure
+and sign-off's agreed to 0.01 ps in r14, r16 and r19; why they parted in an earlier build of 71251ec was not found,
 because its databases were not kept. Sign-off's lock check runs only in the
 project folder, so the `--record` and `--release` verdicts were taken there
 on the clone's build folder. Every path that touches an SRAM is timed and
@@ -174,7 +159,8 @@ a cache folder.
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the bench cases |
 
 Detailed routing takes 75 to 90 minutes at 8 threads, and a whole `make
-signoff` about three hours (r16: global route 17 minutes, route 89, ECO 21
-in one round, sign-off and the project's checks 35). Two routes side by side
+signoff` three to four and a half hours (r19, beside r20: tree 13 minutes,
+global route 18, route 86, ECO 90 in three rounds, sign-off and the
+project's checks about 50). Two routes side by side
 need about 40 GB of memory.
 
