@@ -156,8 +156,9 @@ at 0. "Both netlists" below means these two gate-level runs.
      - Spare flip-flops are ``SDFHx1`` and are not dont_touch. The scan
        stage, the chains and the chain checks leave ``spare_*`` out by name,
        and the tied clock pins keep them out of the tree.
-     - the clean release run r16, and the floorplan check's spare
-       and chain counts on their scan and final databases
+     - the clean release runs r16 and r19 (r20 repeating r19), and the
+       floorplan check's spare and chain counts on their scan and final
+       databases
    * - S2
      - A metal-only fix adds no buffer, and a route of every net from its
        guides moved slack by up to 11 ps (r10, r14), so the +8.7 ps of hold
@@ -166,7 +167,7 @@ at 0. "Both netlists" below means these two gate-level runs.
      - The ECO routes only the nets that a round changes and holds every
        other net's wiring, and release 1.1 is closed with at least 11 ps of
        setup at SS and of hold at FF.
-     - the ECO's held-net route and the margins of r16 (+20.5 ps setup at SS, +12.9 ps hold at FF)
+     - the ECO's held-net route and the margins of r16 (+20.5 ps setup at SS, +12.9 ps hold at FF) and of release 1.1, r19 (+21.0 and +13.0 ps); r19's first round moved untouched setup paths by up to 13.1 ps
    * - S3
      - A spare flip-flop used on the nearest leaf can sit behind a stream
        rank's clock gate and miss a register write's clear in idle cycles,
@@ -194,7 +195,7 @@ at 0. "Both netlists" below means these two gate-level runs.
      - Groups are created after global placement, at the centroids of the
        units' cells found by instance name.
      - the floorplan check's places of the four unit groups (within 5 um
-       of the row point nearest each unit's centroid), r16
+       of the row point nearest each unit's centroid), r16 and r19
    * - R1
      - ``bist_mode`` was held by case analysis in func as well as bist, so
        its path into the block was never timed.
