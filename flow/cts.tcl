@@ -164,9 +164,11 @@ set port_windows {slow 18.0 fast 12.0}
 # coarsely: in r16 the 46 egress user registers behind
 # u_stream.g_rank[8].u_user_gate came 39 ps after the mean at SS (28 at FF)
 # through the leaf buffer ahead of their clock gate. A clock gate whose
-# port registers stand outside the window can be moved from its leaf net
-# to the net that feeds the leaf buffer, which takes that buffer and its
-# wire out of the path, and get delay buffers at its clock pin (below).
+# port registers arrive more than the window after the mean is moved from
+# its leaf net to the net that feeds the leaf buffer, which takes that
+# buffer and its wire out of the path, and then gets delay buffers at its
+# clock pin, one at a time while each brings its port registers nearer the
+# mean, at most four. A gate that gains nothing so stays on its leaf.
 proc clock_gate_of {pin} {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -242,10 +244,7 @@ proc port_offsets {registers means} {
 # the largest share of its window by which one of the registers stands
 # away from the mean, at either corner
 proc worst_offset {registers means} {
-  return [largest_offset [port_offsets $registers $means]]
-}
-
-proc largest_offset {offsets} {
+  set offsets [port_offsets $registers $means]
   return [expr {max(abs([tcl::mathfunc::min {*}$offsets]), abs([tcl::mathfunc::max {*}$offsets]))}]
 }
 
@@ -259,145 +258,84 @@ proc pin_driver {iterm} {
   return NULL
 }
 
-# takes out the delay buffer that drives a gate's clock pin
-proc take_out_delay {clock_pin} {
-  set delay [pin_driver $clock_pin]
-  if {$delay eq "NULL" || ![string match gate_clk_delay* [$delay getName]]} {
-    error "[[$clock_pin getInst] getName]/CLK is not driven by a delay buffer"
-  }
+# takes out a delay buffer that drives a gate's clock pin
+proc take_out_delay {clock_pin delay} {
   set output [$clock_pin getNet]
+  if {[pin_driver $clock_pin] ne $delay} {
+    error "[[$clock_pin getInst] getName]/CLK is not driven by [$delay getName]"
+  }
   $clock_pin disconnect
   $clock_pin connect [[$delay findITerm A] getNet]
   odb::dbInst_destroy $delay
   odb::dbNet_destroy $output
-}
-
-# Place of each clock gate that has port registers: its leaf, the leaf
-# buffer, and its delay buffers, -1 while it is on its leaf
-set gate_places {}
-dict for {name gated} $gate_registers {
-  set clock_pin [[$block findInst $name] findITerm CLK]
-  set leaf_buffer [pin_driver $clock_pin]
-  if {$leaf_buffer ne "NULL" && ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-    set leaf_buffer NULL
-  }
-  dict set gate_places $name [list [$clock_pin getNet] $leaf_buffer -1]
-}
-
-# puts a clock gate on its leaf (delays -1), or on the net that feeds its
-# leaf buffer with that many delay buffers at its clock pin
-proc place_gate {name delays} {
-  global gate_places block
-  lassign [dict get $gate_places $name] leaf leaf_buffer now
-  if {$delays == $now} {
-    return
-  }
-  set gate [$block findInst $name]
-  set clock_pin [$gate findITerm CLK]
-  while {$now > max($delays, 0)} {
-    take_out_delay $clock_pin
-    incr now -1
-  }
-  if {$delays < 0 && $now == 0} {
-    $clock_pin disconnect
-    $clock_pin connect $leaf
-    set now -1
-  }
-  if {$delays >= 0 && $now < 0} {
-    $clock_pin disconnect
-    $clock_pin connect [[$leaf_buffer findITerm A] getNet]
-    set now 0
-  }
-  while {$now < $delays} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] -location [centre $gate] \
-      -buffer_name gate_clk_delay -net_name gate_clk_delay_net
-    incr now
-  }
   estimate_parasitics -placement
-  dict set gate_places $name [list $leaf $leaf_buffer $now]
 }
 
-proc place_text {delays} {
-  return [expr {$delays < 0 ? "on its leaf" : "ahead of its leaf buffer with $delays delay buffers"}]
-}
-
-# A clock gate whose port registers stand outside the window of either
-# corner takes the best of six places: its leaf, or the net that feeds its
-# leaf buffer with none to four delay buffers at its clock pin, counted
-# while they bring its registers nearer. Judged once each, in r19, the
-# gates did not end within their windows: moving a gate loads the net
-# ahead of its leaf buffer and delays the other branches there, so the
-# registers behind u_stream.g_rank[8].g_word[4] stood 1.13 windows late
-# when it was judged and 24.3 ps late at FF (two windows) once later gates
-# had moved. So every gate is judged again, pass by pass, until a pass
-# moves none, at most four passes. Each gate is judged against the means
-# taken before it moved: one gate moves them by a fraction of a ps.
-set gate_moves 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set moved 0
-  set means [register_means]
-  dict for {name gated} $gate_registers {
-    set offsets [port_offsets $gated $means]
-    set worst [largest_offset $offsets]
-    if {$worst <= 1.0} {
-      continue
-    }
-    lassign [dict get $gate_places $name] leaf leaf_buffer start
-    if {$leaf_buffer eq "NULL"} {
-      puts [format "cts: pass %d: clock gate %s, port registers %.2f to %.2f windows from the mean, has no leaf buffer to pass" \
-        $pass $name [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-      continue
-    }
-    set best $start
-    set best_worst $worst
-    set trials {}
-    set previous inf
-    foreach delays {-1 0 1 2 3 4} {
-      place_gate $name $delays
-      set trial [worst_offset $gated $means]
-      lappend trials [format %.2f $trial]
-      if {$trial < $best_worst} {
-        set best $delays
-        set best_worst $trial
-      }
-      # From the second delay buffer on, each one makes the registers
-      # later. The first can make them earlier: it drives the gate's clock
-      # pin with a sharper edge than the long net ahead of the leaf buffer.
-      if {$delays >= 1 && $trial > $previous} {
-        break
-      }
-      if {$delays >= 0} {
-        set previous $trial
-      }
-    }
-    place_gate $name $best
-    if {$best != $start} {
-      incr moved
-      set after [port_offsets $gated $means]
-      puts [format "cts: pass %d: clock gate %s %s, port registers %.2f to %.2f -> %.2f to %.2f windows from the mean (places tried: %s)" \
-        $pass $name [place_text $best] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
-        [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [join $trials {, }]]
-      set means [register_means]
-    } else {
-      puts [format "cts: pass %d: clock gate %s stays %s, %.2f windows from the mean (places tried: %s)" \
-        $pass $name [place_text $best] $best_worst [join $trials {, }]]
-    }
-  }
-  incr gate_moves $moved
-  if {!$moved} {
-    break
-  }
-}
+# A gate moves the means by a fraction of a ps (46 of 6,072 registers), so
+# each gate is judged against the means taken before it moved.
 set lifted 0
 set gate_delays 0
-dict for {name place} $gate_places {
-  if {[lindex $place 2] >= 0} {
-    incr lifted
-    incr gate_delays [lindex $place 2]
+set means [register_means]
+dict for {name gated} $gate_registers {
+  set offsets [port_offsets $gated $means]
+  if {[tcl::mathfunc::max {*}$offsets] <= 1.0} {
+    continue
   }
+  set before [worst_offset $gated $means]
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set leaf_buffer [pin_driver $clock_pin]
+  if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    puts [format "cts: clock gate %s, port registers up to %.2f windows late, has no leaf buffer to pass" \
+      $name [tcl::mathfunc::max {*}$offsets]]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf_buffer findITerm A] getNet]
+  estimate_parasitics -placement
+  set best [worst_offset $gated $means]
+
+  # Delay buffers at the gate's clock pin while each brings its port
+  # registers nearer the mean: one that does not is taken out again, and
+  # so are all of them when the gate ends no nearer than on its leaf.
+  set added {}
+  set sta_pin [get_pins [$gate getName]/CLK]
+  while {[llength $added] < 4} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sta_pin -location [centre $gate] \
+      -buffer_name gate_clk_delay -net_name gate_clk_delay_net
+    lappend added [pin_driver $clock_pin]
+    estimate_parasitics -placement
+    set worst [worst_offset $gated $means]
+    if {$worst < $best} {
+      set best $worst
+      continue
+    }
+    take_out_delay $clock_pin [lindex $added end]
+    set added [lrange $added 0 end-1]
+    break
+  }
+  if {$best >= $before} {
+    foreach delay [lreverse $added] {
+      take_out_delay $clock_pin $delay
+    }
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    estimate_parasitics -placement
+    puts [format "cts: clock gate %s left on its leaf, %.2f windows from the mean there, %.2f past %s" \
+      $name $before $best [$leaf_buffer getName]]
+    continue
+  }
+  set count [llength $added]
+  incr lifted
+  incr gate_delays $count
+  set after [port_offsets $gated $means]
+  set means [register_means]
+  puts [format "cts: clock gate %s past %s, %d delay buffers, port registers %.2f to %.2f -> %.2f to %.2f windows from the mean" \
+    $name [$leaf_buffer getName] $count [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 }
-puts [format "cts: %d clock gates ahead of their leaf buffer, %d delay buffers at their clock pins, %d moves in %d passes" \
-  $lifted $gate_delays $gate_moves [expr {min($pass, 4)}]]
+puts [format "cts: %d clock gates moved ahead of their leaf buffer, %d delay buffers at their clock pins" $lifted $gate_delays]
 
 # The tree left whole leaves of port registers early (the 32 egress keep
 # registers 50 ps ahead at SS in r08), so port registers more than the
