@@ -208,3 +208,13 @@ specification's uncertainty. Area is standard cells and macros.
      - 0 (router), DRC pass, no open net
      - 13,732
      - :doc:`r19_release`
+   * - r21, r22
+     - 7ae5735
+     - two clean ``make signoff`` with every clock gate judged again pass by pass; same digest through detailed route, port windows after detailed route 22.0 (SS) and 16.2 ps (FF); the ECO's held route failed in round 1 and fell back to the route from guides, and both builds were stopped before sign-off
+     - +9.2 after detailed route
+     - 0
+     - +2.5 (FF) after detailed route
+     - 0
+     - 0 (router) after detailed route; not reached after the ECO
+     - 13,782 at global route
+     - :doc:`r21_trial`

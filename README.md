@@ -105,7 +105,16 @@ signoff`, and WNS, TNS and the worst paths of every mode and corner
 (`reports/timing_table.txt`).
 
 Open: the core_clk port windows at TT and FF (24.5 ps at both in r19)
-against r14's 20.4 and 14.7 ps.
+against r14's 20.4 and 14.7 ps. A tree stage that judges every clock gate
+again, pass by pass (commit 7ae5735), was built twice side by side (r21,
+r22, runs/r21_trial.rst): both gave the same digest through detailed
+route, and after detailed route the worst core_clk port register stood
+22.0 ps from the mean at SS and 16.2 ps at FF (r19 at the same point:
+28.4 and 24.7 ps), FF still above r14's 14.7 ps. Neither build reached
+sign-off: the ECO's held route of round 1 found a held net in the way in
+its fifth and last pass and fell back to the route from guides, and the
+builds were stopped there. The tree-stage change was then taken out again
+(the flow at this commit is release 1.1's), so release 1.1 stays r19.
 
 Known weaknesses: the counter bit-24 mutant of the `--seed 4` draw and the
 table sequencer's capture flag after a write survive, because no short run
@@ -115,7 +124,9 @@ die's 247 windows. The held route moves paths that a round did not
 touch: in r19's first round, which released 27 held nets in five passes,
 1,100 setup endpoints moved by more than 1 ps, up to 13.1 ps, and hold at
 FF fell to -7.7 ps before rounds 2 and 3 repaired it; a metal-only change
-must allow for that. The ECO takes RSZ-0074 from its repair after the hold
+must allow for that. The held route can need more than its five passes: in r21's first round
+each pass found new held nets over the pins of new cells (17, 7, 4, none
+and 1), and the fifth ended with a short against a held net. The ECO takes RSZ-0074 from its repair after the hold
 buffers as a logged stop (a fault of OpenROAD's global router; r19's round
 3 met it), so that round's slew and capacitance repair can end early and
 the next round measures again. The tree stage's leaf selection and the
