@@ -132,11 +132,11 @@ held one short on M2 between the held net ``_13973_`` and the new net
 route of every net from its guides, the fallback that release 1.1 keeps
 and that moved untouched paths by up to 11 ps in r10 and r14. At that
 point r22 was stopped, since the two builds had the same digest at every
-stage so far, and its cores went to the trial below. r21's route from
-guides was still running when the session's time for runs ended, so
-neither build reached the end of the ECO, the finish, the views or
-sign-off: r21 gives no sign-off figure, and its port windows at TT are not
-measured.
+stage so far, and its cores went to the trial below. r21 was stopped in
+its route from guides after 45 minutes, with one iteration done (20,631
+violations), to end the session's runs in time. Neither build reached the
+end of the ECO, the finish, the views or sign-off: r21 gives no sign-off
+figure, and its port windows at TT are not measured.
 
 A sixth pass, as a trial
 ------------------------
@@ -168,6 +168,6 @@ that the flow at the project's head is release 1.1's (2856002) and its
 ``make signoff`` rebuilds r19. Release 1.1 stays r19. Before the change
 comes back, the held route needs more passes than five (six served here),
 and the gate step a finer delay than one BUFx4 for the egress word gates,
-whose registers set the FF figure. r21 ran for about four hours and 50
+whose registers set the FF figure. r21 ran for four hours and 25
 minutes before it was stopped; a whole build of the change to sign-off
 would take about five hours (tree stage 39 minutes).
