@@ -24,7 +24,8 @@ for round in $(seq 1 "$rounds"); do
   fi
 
   # Only the changed nets are routed, every other net held as it is, in up
-  # to five passes of a session each: a pass that finds held nets in the
+  # to eight passes of a session each (r21's first round needed six): a
+  # pass that finds held nets in the
   # way (exit status 3) names them for the next one to route as well. Should that
   # fail, every net is routed again from its guides, which moved slack on
   # untouched paths by up to 11 ps (r10, r14). ECO_ROUTE=full asks for that
@@ -34,7 +35,8 @@ for round in $(seq 1 "$rounds"); do
     reason="ECO_ROUTE=full"
   else
     rm -f "$build/eco_${round}_release.txt"
-    for pass in 1 2 3 4 5; do
+    export ECO_HELD_PASSES=8
+    for pass in $(seq 1 $ECO_HELD_PASSES); do
       log=$reports/eco_${round}_route_${pass}.log
       status=0
       ECO_ROUND=$round ECO_PASS=$pass timeout "${ECO_HELD_TIMEOUT:-3600}" $openroad flow/eco_route.tcl > "$log" 2>&1 || status=$?

@@ -230,10 +230,12 @@ if {$full} {
   # the first four passes end after the fifth (-droute_end_iter counts from
   # 0), and the next pass routes them with the changed nets. A trial of
   # release 1.1's ECO on r16's route released held nets in three passes.
+  # Only the last pass (ECO_HELD_PASSES, set by flow/eco.sh) routes to the end.
+  set last_pass $::env(ECO_HELD_PASSES)
   hold_nets
   clear_pin_access
   set held_names [dict create {*}[concat {*}[lmap entry $held {list [[lindex $entry 0] getName] 1}]]]
-  route [expr {$pass < 5 ? 4 : 0}]
+  route [expr {$pass < $last_pass ? 4 : 0}]
   release_nets
 
   set blocking {}
@@ -251,7 +253,7 @@ if {$full} {
     puts "eco route: pass $pass, [dict size $blocking] held nets in the way: [dict keys $blocking]"
     exit 3
   }
-  if {$pass < 5 && [regexp -line {^\s*violation type} [markers]]} {
+  if {$pass < $last_pass && [regexp -line {^\s*violation type} [markers]]} {
     puts "eco route: pass $pass left violations among the routed nets alone"
     exit 3
   }

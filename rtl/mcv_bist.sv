@@ -230,7 +230,8 @@ module mcv_bist
     assign mismatch[m] = |partial_q[m];
   end
 
-  // results, kept until the next start or core reset
+  // results, kept until the next start or core reset; like the engine, they
+  // take nothing at the edge that stops a test (mode_q low)
   always_ff @(posedge engine_clock) begin
     if (!rst_n) begin
       status_done_q <= 1'b0;
@@ -238,7 +239,7 @@ module mcv_bist
     end else if (mode_q && state_q == STATE_IDLE) begin
       status_done_q <= 1'b0;
       fail_bits_q <= '0;
-    end else begin
+    end else if (mode_q) begin
       if (finishing) begin
         status_done_q <= 1'b1;
       end

@@ -298,18 +298,29 @@ module mcv_regs
   // read data, registered here because core-side levels arrive on one core period
   logic [31:0] read_value;
   logic        read_listed;
+  logic        read_core;
 
   always_comb begin
     read_value = '0;
     read_listed = aligned;
+    read_core = 1'b0;
     case (word)
       WORD_ID:            read_value = ID_VALUE;
       WORD_CAPABILITY:    read_value = CAPABILITY_VALUE;
       WORD_CONTROL:       read_value[0] = check_en_q;
-      WORD_STATUS:        read_value[4:0] = {|bist_fail_bits, bist_status_done, bist_running, table_waiting, check_active};
-      WORD_IRQ_STATUS:    read_value[5:0] = irq_status;
+      WORD_STATUS: begin
+        read_value[4:0] = {|bist_fail_bits, bist_status_done, bist_running, table_waiting, check_active};
+        read_core = 1'b1;
+      end
+      WORD_IRQ_STATUS: begin
+        read_value[5:0] = irq_status;
+        read_core = 1'b1;
+      end
       WORD_IRQ_ENABLE:    read_value[5:0] = irq_enable_q;
-      WORD_BIST_STATUS:   read_value = {15'b0, bist_status_done, 5'b0, bist_fail_bits};
+      WORD_BIST_STATUS: begin
+        read_value = {15'b0, bist_status_done, 5'b0, bist_fail_bits};
+        read_core = 1'b1;
+      end
       WORD_TABLE_SELECT:  read_value[1:0] = table_select_q;
       WORD_TABLE_ADDRESS: read_value[9:0] = table_address_q;
       WORD_TABLE_COMMAND: read_value = '0;
@@ -318,6 +329,7 @@ module mcv_regs
           read_value = table_data_q[word[2:0]];
         end else if (word[9:3] == WORD_COUNTER) begin
           read_value = counter_value[word[2:0]];
+          read_core = 1'b1;
         end else begin
           read_listed = 1'b0;
         end
@@ -334,11 +346,13 @@ module mcv_regs
     end
   end
 
+  // a read of a core-side register that takes its value while core_rst_n is
+  // low was caught by the core reset, and completes with slverr
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       rresp_q <= RESPONSE_OKAY;
     end else if (read_pending_q) begin
-      rresp_q <= read_listed ? RESPONSE_OKAY : RESPONSE_SLVERR;
+      rresp_q <= (read_listed && !(read_core && !core_rst_n)) ? RESPONSE_OKAY : RESPONSE_SLVERR;
     end
   end
 
