@@ -274,7 +274,7 @@ both.
        and the parser must reset its credit count with this reset. Clears the
        open and armed bits, UTF-8 states, counters, ``IRQ_STATUS``, the BIST
        controller and its results, and the table sequencer. An AXI4-Lite
-       access waiting for the core side completes with SLVERR.
+       access caught by the reset completes with SLVERR.
        ``CONTROL.check_en`` is kept, so checking resumes at each context's
        next level-0 message start. A ``bist_mode`` still high when the reset
        ends starts BIST again. ``irq`` is low from the second cfg edge.
@@ -762,6 +762,10 @@ The following remain open:
   views and 10% derate, and every SRAM power figure is an estimate.
 - The IR analysis assumes the bump array position above, which the chip has
   not fixed.
+- Wire RC spread is not analysed, so the margins of the wire-dominated paths
+  (the stream's west-to-east crossing, the presence read-modify-write loop,
+  and the hold at FF of the core/cfg crossings given in `Clocks`_, on which
+  the alignment of the clock pins rests) are at nominal RC.
 - A failing macro has been simulated only without delays, in the
   project's own gate-level run and in the sign-off bench's memory-fault run
   (``+test=memory_fault``), both on the r14 netlist.

@@ -220,11 +220,11 @@ Ports
      - ``core_clk``
      - a macro failed, valid while ``bist_done`` is high
 
-Every port is sampled or driven on the rising edge of its clock. The sideband
-fields, the framing rules and the verdict bits are given in the
-specification, :ref:`spec-chunks` and :ref:`spec-checks`. Apart from
-``egr_user[47:40]``, every egress chunk equals the ingress chunk that it
-came from.
+Every port is sampled or driven on the rising edge of its clock, except as
+stated in `Timing at the pins`_. The sideband fields, the framing rules and
+the verdict bits are given in the specification, :ref:`spec-chunks` and
+:ref:`spec-checks`. Apart from ``egr_user[47:40]``, every egress chunk equals
+the ingress chunk that it came from.
 
 Streams and credits
 -------------------
@@ -237,12 +237,12 @@ either direction.
 The parser counts one credit at every rising edge of ``core_clk`` at which
 ``crd_return`` is high, and spends one for each chunk that it drives. It must
 drive ``ing_valid`` high only while it holds a credit. Its count is 0 while
-``core_rst_n`` is low. Once the reset ends, the block returns 16 credits,
-one in each cycle, and afterwards one for each chunk that it samples. The credits held by the parser, the chunks driven whose credits have
-not come back, and the credits that the block owes always add up to 16.
-``crd_return`` is held low while a table command waits for a memory slot, so
-the parser then stops within 16 cycles. The rules are those of the
-specification's :ref:`spec-credits`.
+``core_rst_n`` is low. Once the reset ends, the block returns 16 credits, one
+in each cycle, and afterwards one for each chunk that it samples. The credits
+held by the parser, the chunks driven whose credits are not yet owed, and the
+credits that the block owes always add up to 16. A table command that waits
+for a memory slot holds ``crd_return`` low, so the parser then stops within 16
+cycles. The rules are those of the specification's :ref:`spec-credits`.
 
 Registers
 ---------
@@ -252,7 +252,7 @@ register is 32 bits wide at an aligned address, and ``axil_wstrb`` must be
 all ones. A write with another strobe, or to an address not listed, completes
 with SLVERR and changes nothing. A write to a read-only register completes
 with OKAY and changes nothing. A read of an address not listed returns 0 with
-SLVERR. Unused bits read as 0.
+SLVERR. Unused bits read as 0 and are ignored when written.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,8 @@ SLVERR. Unused bits read as 0.
      - ``STATUS``
      - RO
      - 0 ``check_en`` as the core sees it; 1 table command waiting;
-       2 BIST running; 3 BIST done; 4 BIST failed
+       2 BIST running; 3 BIST done (``BIST_STATUS.done``); 4 BIST failed
+       (any fail bit of ``BIST_STATUS``)
    * - 0x010
      - ``IRQ_STATUS``
      - RW1C
@@ -335,12 +336,13 @@ seen high. ``axil_bresp`` and ``axil_rresp`` are 0 (OKAY) or 2 (SLVERR).
 
 Writes to ``IRQ_STATUS``, the counters and ``TABLE_COMMAND`` act on the core
 side, and their response comes after the core side has acted. A table command
-may wait for a memory slot. The wait is bounded because ``crd_return`` is
-held low meanwhile. Reads of ``STATUS``, ``IRQ_STATUS``, ``BIST_STATUS`` and
-the counters return core-side values, all bits taken in one core cycle
-between the read's acceptance and its response. Where requests meet on one
-register or table entry, the outcome is that of the specification's
-:ref:`spec-hazards`.
+may wait for a memory slot. The wait is bounded because ``crd_return`` is held
+low meanwhile. Reads of ``STATUS``, ``IRQ_STATUS``, ``BIST_STATUS`` and the
+counters return core-side values, all bits taken in one core cycle between the
+read's acceptance and its response. An access caught by ``core_rst_n``
+completes as the specification's :ref:`spec-resets` states. Where requests
+meet on one register or table entry, the outcome is that of the
+specification's :ref:`spec-hazards`.
 
 Resets at the pins
 ------------------
@@ -367,7 +369,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - hold, undefined until the first chunk after the reset
      - as usual
    * - ``axil_awready``, ``axil_wready``, ``axil_arready``
-     - low; an access that waits for the core side completes with SLVERR
+     - low, and an access caught by the reset completes as the
+       specification's :ref:`spec-resets` states
      - low
    * - ``axil_bvalid``, ``axil_rvalid``
      - as usual
@@ -391,10 +394,12 @@ listed in the specification's :ref:`spec-resets`.
 Timing at the pins
 ------------------
 
-Every input is timed from its external delay to the first register, and
-every output from its register to the pin. The external delays, the driver
-of every input and the load of every output are stated once, in the
-specification's :ref:`spec-timing`. The port registers of ``core_clk`` sit
-within 44 ps of their mean clock arrival at every corner. ``scan_en`` and
-``test_mode`` are constant in each mode and are not timed. ``scan_in`` and
-``scan_out`` are timed in shift mode only.
+Every input is timed from its external delay to the first register, and every
+output from its register to the pin, except that ``axil_awready``,
+``axil_wready`` and ``axil_arready`` are also gated by ``cfg_rst_n`` and fall
+in the cycle in which it falls. The external delays, the driver of every input
+and the load of every output are stated once, in the specification's
+:ref:`spec-timing`. The port registers of ``core_clk`` sit within 44 ps of
+their mean clock arrival at every corner. ``scan_en`` and ``test_mode`` are
+constant in each mode and are not timed. ``scan_in`` and ``scan_out`` are
+timed in shift mode only.

@@ -494,10 +494,12 @@ Credits
 
 The parser may send a chunk only while it holds a credit. The block owes the
 parser 16 credits (``CREDITS``) when ``core_rst_n`` is released, and one more
-for each chunk that it samples. It returns one owed credit in each cycle in
-which ``crd_return`` is high. ``crd_return`` is high in every cycle in which a
-credit is owed, except while a table access waits for a free memory slot, so
-that the parser runs out of credits and leaves a gap within 16 cycles. Credits
+for each chunk that it samples. A sampled chunk's credit is owed from the
+second cycle after the edge that samples it. The block returns one owed credit
+in each cycle in which ``crd_return`` is high. ``crd_return`` is high in every
+cycle in which a credit is owed, except that it is low in the cycle after each
+cycle in which a table command waits for its memory slot or takes it. The
+parser therefore runs out of credits and leaves a gap within 16 cycles. Credits
 held by the parser, chunks on the way and owed credits always add up to 16.
 The parser's count is reset with ``core_rst_n``. While ``core_rst_n`` is low
 the block samples no chunk, returns no credit and drives ``egr_valid`` low.
@@ -619,17 +621,19 @@ The minimum lengths are twice the longest clearing time below.
 
 While either reset is low, and until the table sequencer is idle, the
 AXI4-Lite slave accepts no transfer. The ready outputs follow ``core_rst_n``
-through a register, because an input delay on ``core_rst_n`` and the output
-delay on ``axil_*`` leave no time for a combinational path. A transfer
-accepted on the first cfg edge that samples ``core_rst_n`` low is therefore
-served as one caught by the reset. An access that is waiting for the core
-side when ``core_rst_n`` falls completes with SLVERR, and so can a command
-that the core side completed in the same cycle. A table read caught so may
-still have updated ``TABLE_DATA0`` to ``TABLE_DATA7``. If ``bist_mode`` stays
-high through ``core_rst_n``, BIST starts again when the reset ends. A transaction in the
-slave when ``cfg_rst_n`` falls gets no response, and the master must be reset
-with it. Chunk traffic goes on through a ``cfg_rst_n``, but checking is then
-disabled.
+through a register and ``cfg_rst_n`` through logic. The register is needed
+because the input delay on ``core_rst_n`` and the output delay on ``axil_*``
+leave no time for a combinational path, and a transfer accepted on the first
+cfg edge that samples ``core_rst_n`` low is therefore served as one caught by
+the reset. A read of a core-side register (``STATUS``, ``IRQ_STATUS``,
+``BIST_STATUS`` and the counters) that takes its value while ``core_rst_n`` is
+low, and any other access waiting for the core side when ``core_rst_n`` falls,
+completes with SLVERR, and so can a command that the core side completed in
+the same cycle. A table read caught so may still have updated ``TABLE_DATA0``
+to ``TABLE_DATA7``. If ``bist_mode`` stays high through ``core_rst_n``, BIST
+starts again when the reset ends. A transaction in the slave when
+``cfg_rst_n`` falls gets no response, and the master must be reset with it.
+Chunk traffic goes on through a ``cfg_rst_n``, but checking is then disabled.
 
 .. _spec-bist:
 
@@ -638,24 +642,28 @@ Memory BIST
 
 BIST runs while ``bist_mode`` is high. Its rise disables checking, disarms
 every context and clears every open bit and UTF-8 state. Chunks sampled after
-the rise pass with ``unchecked``. Chunks sampled before it leave the pipeline
-before the first BIST access, each either checked or with ``unchecked``. BIST
-then runs March C- with a solid background and then a checkerboard background
-on three groups of macros in turn: the four descriptor banks, then the mask
-and range tables, then the four presence macros. Testing in groups keeps its
-SRAM power below that of full load. March C- makes 10 operations on each word
-for each background. At one operation a cycle the two backgrounds take 5,120
-cycles for each of the first two groups (256 words) and 2,560 cycles for the
-presence macros (128 words), 12,800 in all, and ``bist_done`` rises within
-16,384 core cycles of the rise of ``bist_mode``.
+the rise pass with ``unchecked``. A chunk sampled at the edge that first
+samples ``bist_mode`` high counts as sampled after the rise. Chunks sampled
+before it leave the pipeline before the first BIST access, each either checked
+or with ``unchecked``. BIST then runs March C- with a solid background and
+then a checkerboard background on three groups of macros in turn: the four
+descriptor banks, then the mask and range tables, then the four presence
+macros. Testing in groups keeps its SRAM power below that of full load.
+March C- makes 10 operations on each word for each background. At one
+operation a cycle the two backgrounds take 5,120 cycles for each of the first
+two groups (256 words) and 2,560 cycles for the presence macros (128 words),
+12,800 in all, and ``bist_done`` rises within 16,384 core cycles of the rise
+of ``bist_mode``.
 
 BIST raises ``bist_done`` at the end, with ``bist_fail`` high if any macro
 failed, and holds both until ``bist_mode`` falls. ``BIST_STATUS`` keeps the
 done bit and one fail bit for each macro until the next BIST start or
-``core_rst_n``. A fall of ``bist_mode`` before the end stops the test. A
-``core_rst_n`` stops BIST and clears its results, and a ``bist_mode`` still
-high when that reset ends starts BIST again. The tables must be loaded again
-after BIST.
+``core_rst_n``. The test completes if ``bist_mode`` is still sampled high at
+the edge before the one at which ``bist_done`` rises. An earlier fall stops it
+and sets none of ``bist_done``, ``BIST_STATUS.done`` and the BIST done cause
+(``IRQ_STATUS`` bit 5). A ``core_rst_n`` stops BIST and clears its results,
+and a ``bist_mode`` still high when that reset ends starts BIST again. The
+tables must be loaded again after BIST.
 
 .. _spec-hazards:
 
@@ -684,22 +692,25 @@ is free.
      - One command is served at a time, in the order accepted.
    * - AXI4-Lite access and either reset
      - No transfer is accepted while either reset is low or the sequencer is
-       not idle. An access waiting for the core side when ``core_rst_n``
-       falls completes with SLVERR, and a table write waiting for a slot when
-       either reset falls is abandoned without a write. A transaction in the
-       slave when ``cfg_rst_n`` falls gets no response.
+       not idle. An access caught by ``core_rst_n`` completes as in
+       `Resets`_, and a table write waiting for a slot when either reset
+       falls is abandoned without a write. A transaction in the slave when
+       ``cfg_rst_n`` falls gets no response.
    * - table access and BIST
      - A command accepted while BIST runs, or still waiting for a slot when
        BIST starts, completes with SLVERR and accesses nothing. A write
        committed before the start completes with OKAY, and BIST then
-       overwrites the entry.
+       overwrites the entry. A ``CONTROL`` write or table command accepted in
+       the 2 core cycles before the first edge that samples ``bist_mode`` low
+       is served either as during BIST or as after it.
+   * - ``CONTROL`` write and BIST
+     - ``check_en`` is held at 0 while BIST runs, and a write to ``CONTROL``
+       then completes with OKAY and is ignored. The end of BIST is as in the
+       row above.
    * - BIST start and chunks in flight
      - Chunks sampled before the rise of ``bist_mode`` leave before the first
        BIST access. Later chunks carry ``unchecked``, and no chunk uses a
        macro while BIST owns it.
-   * - ``CONTROL`` write and BIST
-     - ``check_en`` is held at 0 while BIST runs, and a write to ``CONTROL``
-       then completes with OKAY and is ignored.
    * - ``check_en`` change and chunk traffic
      - As in `Check enable`_: chunks sampled between the write's acceptance
        and its response are checked under either setting.
@@ -713,8 +724,9 @@ is free.
      - Chunks in R0 to R8 at the first edge of the reset never leave, and a
        chunk on the ingress pins at that edge is not sampled.
    * - ``cfg_rst_n`` and chunk traffic
-     - Traffic and credits go on, and ``check_en`` is cleared as by a write
-       of 0.
+     - Traffic and credits go on. Chunks sampled at or after the first cfg
+       edge that samples ``cfg_rst_n`` low are not checked until ``check_en``
+       is set again.
    * - ``core_rst_n`` and BIST
      - BIST stops and its results clear. A ``bist_mode`` still high when the
        reset ends starts BIST again.
@@ -926,11 +938,11 @@ reason from a report, a review finding or a failing test.
      - as above
    * - ``g_stack[0]``, ``g_stack[1]``, ``u_mask``
      - centre, flush with the north edge
-     - east
+     - west, east, east
      - read at R2, update logic in the band below
    * - ``g_stack[2]``, ``g_stack[3]``
      - centre, flush with the south edge
-     - east
+     - west, east
      - spreads the presence power over two bump rows
    * - ``u_range_a``, ``u_range_b``
      - centre-east, flush with the south edge
@@ -1008,11 +1020,12 @@ cycle would draw 37 mW. These SRAM figures are estimates.
 Timing budgets
 --------------
 
-Setup is met at SS (0.63 V, 100 C) with maximum RC, 5% OCV on cells and nets
-and 10% on the macros, which have a typical view only. Hold is met at FF with
-minimum RC and 8 ps uncertainty, with every external minimum delay at 0. The
-setup uncertainty is 27 ps on ``core_clk`` and 53 ps on ``cfg_clk``. SLVT
-cells make up at most 32% of instances, and LVT is used first.
+Setup is met at SS (0.63 V, 100 C) with 5% OCV on cells and nets and 10% on
+the macros, which have a typical view only. Hold is met at FF with 8 ps
+uncertainty, with every external minimum delay at 0. Both corners use the
+kit's one set of extraction rules. The setup uncertainty is 27 ps on
+``core_clk`` and 53 ps on ``cfg_clk``. SLVT cells make up at most 32% of
+instances, and LVT is used first.
 
 .. list-table::
    :header-rows: 1
@@ -1046,6 +1059,10 @@ cells make up at most 32% of instances, and LVT is used first.
      - 300 ps input on ``cfg_clk``
      - 562 ps to core registers, 1778 - 300 - 53 = 1,425 ps to cfg
        registers, less setup
+   * - ``cfg_rst_n`` to ``axil_awready``, ``axil_wready`` and
+       ``axil_arready``
+     - 300 ps input and 980 ps output on ``cfg_clk``
+     - 1778 - 300 - 980 - 53 = 445 ps
    * - ``bist_done``, ``bist_fail``
      - 300 ps output on ``core_clk``
      - 562 ps
