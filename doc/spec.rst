@@ -523,8 +523,8 @@ every chunk sampled after the response uses the new entry, every chunk sampled
 before the write was accepted uses the old one, and a chunk in between uses
 the whole old or the whole new entry. A read command's response comes after
 the entry has been copied to ``TABLE_DATA0`` to ``TABLE_DATA7``. A read of a
-descriptor or mask entry sets ``TABLE_DATA2`` to ``TABLE_DATA7`` to 0. While a
-command waits, ``crd_return`` is held low.
+descriptor or mask entry sets ``TABLE_DATA2`` to ``TABLE_DATA7`` to 0. A
+command holds ``crd_return`` low as given in `Credits`_.
 
 A command during BIST, with an address beyond the table, or to an unknown
 table completes with SLVERR and accesses nothing.
@@ -681,8 +681,8 @@ is free.
      - outcome
    * - table access and pipeline use of one macro
      - The pipeline is served. The access waits for a cycle in which the
-       pipeline leaves the macro unused, and ``crd_return`` is held low while
-       it waits. Chunks sampled before the write was accepted use the old
+       pipeline leaves the macro unused, and ``crd_return`` is held low as
+       given in `Credits`_. Chunks sampled before the write was accepted use the old
        entry, chunks sampled after its response the new one, and chunks in
        between the whole old or the whole new entry.
    * - enum range write and enum traffic
