@@ -39,6 +39,8 @@ module mcv_tb;
   localparam logic [31:0] ID_VALUE = 32'h4D435601;
 
   localparam logic [7:0] VERDICT_UNCHECKED = 8'h20;
+  localparam logic [7:0] VERDICT_FRAMING = 8'h10;
+  localparam int CORE_REGISTERS = 11;
 
   // ports
   logic         core_clk;
@@ -159,6 +161,7 @@ module mcv_tb;
   bit   cfg_reset_driven;
   bit   edge_core_reset;
   int   core_reset_run;
+  int   core_reset_edge;
   int   last_progress;
   int   mismatches;
   int   alternatives_taken;
@@ -261,6 +264,7 @@ module mcv_tb;
   int         last_aw_edge;
   int         last_b_edge;
   int         last_ar_edge;
+  int         last_r_edge;
   logic [1:0] last_bresp;
   logic [1:0] last_rresp;
   logic [31:0] last_rdata;
@@ -502,6 +506,7 @@ module mcv_tb;
       end
       bist_done_model = 1'b0;
       bist_fail_model = 1'b0;
+      if (core_reset_run == 0) core_reset_edge = cycle;
       core_reset_run++;
       irq_hold_until = cycle + 12;
       if (core_reset_run >= 3 && bist_done) mismatch("bist_done high while core_rst_n is low");
@@ -646,6 +651,7 @@ module mcv_tb;
         r_count++;
         last_rresp = axil_rresp;
         last_rdata = axil_rdata;
+        last_r_edge = edge_cycle;
       end
     end
     if (aw_taken) begin
@@ -1699,6 +1705,154 @@ module mcv_tb;
     check_rest();
   endtask
 
+  // core-side read registers: STATUS, IRQ_STATUS, BIST_STATUS, COUNTER0 to COUNTER7
+  function automatic logic [11:0] core_register(input int n);
+    if (n == 0) return ADDR_STATUS;
+    if (n == 1) return ADDR_IRQ_STATUS;
+    if (n == 2) return ADDR_BIST_STATUS;
+    return ADDR_COUNTER + 12'(4 * (n - 3));
+  endfunction
+
+  function automatic string core_register_name(input int n);
+    if (n == 0) return "STATUS";
+    if (n == 1) return "IRQ_STATUS";
+    if (n == 2) return "BIST_STATUS";
+    return $sformatf("COUNTER%0d", n - 3);
+  endfunction
+
+  // a level-0 som with eom on context 15 arms the context and breaks the first framing rule
+  task automatic offer_framing_chunk();
+    logic [255:0] data;
+    logic [47:0] user;
+    procedural_serial++;
+    for (int w = 0; w < 8; w++) data[32 * w +: 32] = 32'(procedural_serial * 32'h85EB_CA6B + w * 32'h0100_0193);
+    user = '0;
+    user[3:0] = 4'd15;
+    user[20] = 1'b1;
+    user[21] = 1'b1;
+    user[39:22] = 18'h30000 + 18'(procedural_serial);
+    user[47:40] = 8'(procedural_serial);
+    offer(data, 32'h0, user, VERDICT_FRAMING, 8'h00, 1'b0, 1'b0, -procedural_serial, cycle + 1);
+  endtask
+
+  // framing causes and counts that a core reset clears
+  task automatic set_core_values();
+    for (int i = 0; i < 3; i++) begin
+      @(posedge sample_clk);
+      offer_framing_chunk();
+      wait (!send_pending);
+    end
+    send_bench_chunks(2);
+    wait_quiet();
+  endtask
+
+  // offset counts core edges from the read's acceptance to the first edge that samples core_rst_n low
+  task automatic read_across_reset(input logic [11:0] address, input int offset, output logic [31:0] value,
+                                   output logic [1:0] response);
+    bit dropped;
+    bit seen;
+    int accept_edge;
+    accept_edge = -1;
+    fork
+      axi_read(address, 1'b0, value, response, dropped);
+      begin
+        // arready is registered, so one seen high after a cfg edge takes the read at the next
+        seen = 1'b0;
+        for (int waited = 0; waited < 2 * AXI_TIMEOUT && !seen; waited++) begin
+          @(negedge core_clk);
+          seen = cfg_clk && axil_arvalid && axil_arready;
+        end
+        if (seen) begin
+          accept_edge = cycle + 2;
+          repeat (offset + 1) @(negedge core_clk);
+          pulse_reset(RESET_CORE, CORE_RESET_MIN);
+        end
+      end
+    join
+    if (dropped) mismatch($sformatf("read of %h dropped by a core reset alone", address));
+    if (last_ar_edge != accept_edge || core_reset_edge != accept_edge + offset) begin
+      mismatch($sformatf("read of %h taken at the cfg edge of cycle %0d with core_rst_n low from %0d, expected %0d and %0d",
+                         address, last_ar_edge, core_reset_edge, accept_edge, accept_edge + offset));
+    end
+  endtask
+
+  task automatic reset_reads();
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [11:0] address;
+    string name;
+    string outcomes;
+    string allowed;
+    int length;
+    int formed;
+    bit good;
+
+    $display("reads caught by core reset, from cycle %0d", cycle);
+    write_register(ADDR_CONTROL, 32'd0);
+    wait_quiet();
+    write_register(ADDR_CONTROL, 32'd1);
+
+    for (int n = 0; n < CORE_REGISTERS; n++) begin
+      address = core_register(n);
+      name = core_register_name(n);
+      outcomes = "";
+
+      // taken at the first cfg edge with core_rst_n low, under traffic
+      for (int offset = -1; offset <= 0; offset++) begin
+        set_core_values();
+        burst_may_lose = 1'b1;
+        burst_on = 1'b1;
+        fork
+          run_burst();
+        join_none
+        repeat (6) @(negedge core_clk);
+        read_across_reset(address, offset, value, response);
+        burst_on = 1'b0;
+        outcomes = {outcomes, response == OKAY ? "O" : response == SLVERR ? "S" : "?"};
+        if (response != SLVERR) begin
+          mismatch($sformatf("%s read taken at the cfg edge of cycle %0d with core_rst_n low from cycle %0d: response %0d data %h, expected SLVERR",
+                             name, last_ar_edge, last_ar_edge + offset, response, value));
+        end
+        wait_quiet();
+        wait_credits();
+      end
+      outcomes = {outcomes, "|"};
+
+      // taken before the reset, with the value standing still
+      set_core_values();
+      read_register(address, expected);
+      length = last_r_edge - last_ar_edge;
+
+      // rready stays high, so rvalid rose at the cfg edge before the one that took the response; a reset
+      // first sampled by then may have caught the read as it took its value
+      formed = length - 2;
+      for (int offset = 1; offset <= length + 1; offset++) begin
+        set_core_values();
+        read_register(address, expected);
+        if ((address == ADDR_IRQ_STATUS || address == ADDR_COUNTER + 12'h1C) && expected == 0) begin
+          mismatch($sformatf("%s reads 0 before the reset", name));
+        end
+        read_across_reset(address, offset, value, response);
+        outcomes = {outcomes, response == OKAY ? "O" : response == SLVERR ? "S" : "?"};
+        good = response == OKAY && value == expected;
+        allowed = "OKAY with";
+        if (offset <= formed) begin
+          good = good || response == SLVERR;
+          allowed = "SLVERR, or OKAY with";
+        end
+        if (!good) begin
+          mismatch($sformatf("%s read with core_rst_n first low %0d core edges after its acceptance: response %0d data %h, expected %s %h",
+                             name, offset, response, value, allowed, expected));
+        end
+        wait_quiet();
+        wait_credits();
+      end
+      $display("%s read by reset offset -1 to %0d (O okay, S slverr): %s", name, length + 1, outcomes);
+    end
+    check_rest();
+  endtask
+
   // BIST rising while a table write waits for a free slot under traffic
   task automatic bist_procedures();
     logic [1:0] response;
@@ -1828,6 +1982,101 @@ module mcv_tb;
     faulted_bist(6, 36, 1'b0);
     faulted_bist(7, 63, 1'b1);
     faulted_bist(-1, 0, 1'b0);
+  endtask
+
+  // BIST start, with the models updated as for a case event
+  task automatic raise_bist(output int rise_edge);
+    @(negedge core_clk);
+    note_check_off(cycle + 1);
+    control_model = 1'b0;
+    bist_done_model = 1'b0;
+    bist_fail_model = 1'b0;
+    bist_mode <= 1'b1;
+    rise_edge = cycle + 1;
+  endtask
+
+  // bist_mode falls from a few cycles before the end of BIST to just after it
+  task automatic bist_stops();
+    logic [31:0] bist_status;
+    logic [31:0] irq_status;
+    logic [31:0] status;
+    int rise_edge;
+    int length;
+    bit done_seen;
+    bit fail_seen;
+    bit completed;
+    string outcomes;
+    string ending;
+
+    // length of a whole test
+    raise_bist(rise_edge);
+    while (!bist_done && cycle - rise_edge < BIST_TIMEOUT) @(posedge sample_clk);
+    length = cycle - rise_edge;
+    last_progress = cycle;
+    $display("bist_done rises %0d cycles after the first edge that samples bist_mode high", length);
+    @(negedge core_clk);
+    bist_mode <= 1'b0;
+    if (!bist_done || length < 12800 || length > 16384) begin
+      mismatch($sformatf("bist_done %b after %0d cycles, expected to rise after 12800 to 16384", bist_done, length));
+      return;
+    end
+    bist_done_model = 1'b1;
+    repeat (8) @(posedge sample_clk);
+    write_register(ADDR_IRQ_STATUS, 32'h20);
+
+    outcomes = "";
+    for (int fall = length - 4; fall <= length + 1; fall++) begin
+      completed = fall >= length;
+      ending = completed ? "complete" : "stop";
+      raise_bist(rise_edge);
+      done_seen = 1'b0;
+      fail_seen = 1'b0;
+      fork
+        begin
+          repeat (fall) begin
+            @(negedge core_clk);
+            done_seen |= bist_done;
+            fail_seen |= bist_fail;
+          end
+          bist_mode <= 1'b0;
+          repeat (16) begin
+            @(negedge core_clk);
+            done_seen |= bist_done;
+            fail_seen |= bist_fail;
+          end
+        end
+        begin
+          // the result of the last trial is gone once BIST runs
+          repeat (64) @(negedge core_clk);
+          read_register(ADDR_BIST_STATUS, bist_status);
+          read_register(ADDR_STATUS, status);
+          if (bist_status != 0 || !status[2] || status[3]) begin
+            mismatch($sformatf("BIST_STATUS %h and STATUS %h while BIST runs, expected 0 and running", bist_status, status));
+          end
+        end
+      join
+      last_progress = cycle;
+
+      read_register(ADDR_BIST_STATUS, bist_status);
+      read_register(ADDR_IRQ_STATUS, irq_status);
+      read_register(ADDR_STATUS, status);
+      if (done_seen == completed && bist_status[16] == completed && irq_status[5] == completed && status[3] == completed) begin
+        outcomes = {outcomes, completed ? "C" : "S"};
+      end else begin
+        outcomes = {outcomes, "X"};
+        mismatch($sformatf("bist_mode first low %0d cycles after its rise, BIST length %0d: bist_done seen %b, BIST_STATUS %h, IRQ_STATUS %h, STATUS %h, expected the test to %s",
+                           fall, length, done_seen, bist_status, irq_status, status, ending));
+      end
+      if (fail_seen || bist_status[10:0] != 0 || status[4] || status[2]) begin
+        mismatch($sformatf("bist_mode first low %0d cycles after its rise: bist_fail seen %b, BIST_STATUS %h, STATUS %h",
+                           fall, fail_seen, bist_status, status));
+      end
+      bist_done_model = completed;
+      write_register(ADDR_IRQ_STATUS, 32'h20);
+    end
+    $display("BIST by fall %0d to %0d cycles after the rise (C completed, S stopped, X neither): %s", length - 4,
+             length + 1, outcomes);
+    check_rest();
   endtask
 
   // every register at an address that is not word aligned: SLVERR, read data 0, nothing changes
@@ -2040,6 +2289,7 @@ module mcv_tb;
     started = 1'b0;
     edge_core_reset = 1'b1;
     core_reset_run = 0;
+    core_reset_edge = -1;
     last_progress = 0;
     mismatches = 0;
     alternatives_taken = 0;
@@ -2115,6 +2365,7 @@ module mcv_tb;
     last_aw_edge = 0;
     last_b_edge = 0;
     last_ar_edge = 0;
+    last_r_edge = 0;
     last_bresp = '0;
     last_rresp = '0;
     last_rdata = '0;
@@ -2207,9 +2458,15 @@ module mcv_tb;
     final_checks();
 
     if (test_name == "bist") bist_procedures();
-    if (test_name == "memory_fault") memory_faults();
+    if (test_name == "memory_fault") begin
+      memory_faults();
+      bist_stops();
+    end
     if (test_name == "table_live") cross_writes();
-    if (test_name == "reset_core") reset_procedures(RESET_CORE);
+    if (test_name == "reset_core") begin
+      reset_procedures(RESET_CORE);
+      reset_reads();
+    end
     if (test_name == "reset_cfg") reset_procedures(RESET_CFG);
     if (test_name == "reset_both") reset_procedures(RESET_BOTH);
 
