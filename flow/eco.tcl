@@ -250,10 +250,31 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+
+# A port delay buffer of the tree stage (BUFx4) is split as a leaf is, and
+# both halves go back to BUFx4, so the early port registers behind it keep
+# most of their delay. In r23 one drove ten egress registers at 75.8 ps of
+# clock-pin slew at SS.
 set split 0
 dict for {name net} $slow_clocks {
   incr split
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set delay_buffer [expr {$driver ne "" && [string match port_clk_delay* [$driver getName]]}]
+  if {$delay_buffer} {
+    $driver swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  }
   puts $log "clock net $name: [split_leaf $net clock_split_${round}_$split clock_split_net_${round}_$split]"
+  if {$delay_buffer} {
+    set small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    $driver swapMaster $small
+    [$block findInst clock_split_${round}_$split] swapMaster $small
+    puts $log "clock net $name: both halves at BUFx4, the size of the port delay buffer"
+  }
 }
 
 dict for {name net} $slew_nets {
