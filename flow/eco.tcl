@@ -251,10 +251,10 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
-# A port delay buffer of the tree stage (BUFx4) is split as a leaf is, and
-# both halves go back to BUFx4, so the early port registers behind it keep
-# most of their delay. In r23 one drove ten egress registers at 75.8 ps of
-# clock-pin slew at SS.
+# A port delay buffer of the tree stage, or an earlier round's half of one
+# (both BUFx4), is split as a leaf is, and both halves go back to BUFx4, so
+# the early port registers behind it keep most of their delay. In r23 one
+# drove ten egress registers at 75.8 ps of clock-pin slew at SS.
 set split 0
 dict for {name net} $slow_clocks {
   incr split
@@ -264,7 +264,7 @@ dict for {name net} $slow_clocks {
       set driver [$iterm getInst]
     }
   }
-  set delay_buffer [expr {$driver ne "" && [string match port_clk_delay* [$driver getName]]}]
+  set delay_buffer [expr {$driver ne "" && [[$driver getMaster] getName] eq "BUFx4_ASAP7_75t_L"}]
   if {$delay_buffer} {
     $driver swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   }
