@@ -755,6 +755,11 @@ the r12 database held by +1.1 ps.
 
 The following remain open:
 
+- The layout of release 1.2 is not signed off, so the views and figures of
+  these notes are of r14 and r19, whose register block answers a read of a
+  core-side register caught by ``core_rst_n`` with OKAY and the reset
+  value, and whose ``BIST_STATUS`` can show done for a BIST stopped at its
+  last cycle. The specification states the behaviour of release 1.2.
 - DRC was run on sign-off's sample of 50 of the die's 247 windows, and LVS
   traced the layout's metal to the cells' pins, with the SRAMs as black boxes
   taken as their LEF pins, because the kit has no LVS deck.

@@ -12,8 +12,9 @@ has no ready signal, and the parser sends only against credits that the block
 returns.
 
 Ports and registers are tabulated in :doc:`interface`. This is the
-specification of release 1.1, which adds spare cells (`Spare cells`_) to the
-function of release 1.0. The run records are in the runs folder.
+specification of release 1.2, which has the function of release 1.0 and the
+spare cells (`Spare cells`_) of release 1.1. The run records are in the runs
+folder.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -38,6 +39,10 @@ function of release 1.0. The run records are in the runs folder.
      - 2856002
      - r19, repeated by r20
      - SIGNOFF PASS in both builds, --record and --release SIGNOFF PASS; see the README for what stays open
+   * - 1.2
+     - b7e26e9 (RTL)
+     - r23, repeated by r24
+     - not signed off; see the README
 
 .. _spec-chunks:
 

@@ -218,3 +218,13 @@ specification's uncertainty. Area is standard cells and macros.
      - 0 (router) after detailed route; not reached after the ECO
      - 13,782 at global route
      - :doc:`r21_trial`
+   * - r23, r24
+     - b7e26e9, resumed at 134deb4
+     - release 1.2: two clean ``make signoff`` with the mended RTL; same digest through detailed route and the same first ECO round (held route in eight passes); both stopped in the ECO's second round on a fault of the ECO script
+     - -8.1 after detailed route, +9.9 after ECO round 1
+     - -17.4 after detailed route, 0 after ECO round 1
+     - +5.9 (FF) after detailed route, -38.8 after ECO round 1
+     - 0
+     - 0 (router) after detailed route and after ECO round 1; sign-off not reached
+     - 13,779 at global route
+     - :doc:`r23_release`

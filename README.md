@@ -25,6 +25,18 @@ in [doc/interface.rst](doc/interface.rst), what chip integration needs is in
 | 1.0, first signed-off build | 75e83fc | r14 (runs/r14_clean_signoff.rst) | SIGNOFF PASS, `--record` 28 passed, `--release` 29 passed |
 | 1.1, spare cells, first build | 5851bc4 | r16 (runs/r16_release.rst) | SIGNOFF PASS; two project checks failed on a fault of their own |
 | 1.1 | 2856002 | r19, repeated by r20 (runs/r19_release.rst) | SIGNOFF PASS in both builds' `make signoff`; `--record` SIGNOFF PASS (28 passed), `--release` SIGNOFF PASS (29 passed) |
+| 1.2, two register-block faults mended | b7e26e9, resumed at 134deb4 | r23, repeated by r24 (runs/r23_release.rst) | not signed off: both builds stopped in the ECO's second round on a fault of the ECO script, mended at 062186c |
+
+Release 1.1 (r19) is the signed-off build. Its RTL has the two faults that
+release 1.2 mends (see RTL freeze below), so the layout of release 1.2 is
+still to be signed off. Its two builds, r23 and r24, gave the same digest
+for every stage through the detailed route and the same ECO figures, and
+both stopped in the second ECO round: a clock net behind a delay buffer that
+the first round had split reached the check for a leaf buffer again. The
+script is mended (`flow/eco.tcl`, commit 062186c), and a trial of that
+round's repair on r23's database passed the split and changed 404 cells,
+most of them hold buffers (its held route was not run to the end). A clean `make signoff` of the head
+is the next run, and it is expected to take five to six hours.
 
 Release 1.1 is r19, one `make signoff` of commit 2856002 in a fresh clone
 with an empty build folder, and r20, a second clone of the same commit
@@ -45,7 +57,8 @@ as good as r14's (20.4, 14.7); that item of release 1.1 stays open
 
 ## Targets and results
 
-Figures are from r19 (commit 2856002) unless the row says otherwise. Timing
+Figures are from r19 (commit 2856002), release 1.1, unless the row says
+otherwise; release 1.2 has no sign-off figures yet. Timing
 is at SS, TT and FF with extracted parasitics and 5% OCV, in all four modes.
 
 | target | limit | measured | run |
@@ -87,7 +100,10 @@ an estimate.
 
 Closed: the specification, the reference model and its cases, the full and
 frozen RTL, the self-checking bench with a memory-fault run, mutants and
-coverage in CI, the constraints of all four modes, the flow from synthesis
+coverage in CI, the two faults that the bench's `reset_core` and
+`memory_fault` runs find on the frozen RTL mended at commit b7e26e9 (the
+runs fail on the frozen RTL and pass on b7e26e9), the constraints of all
+four modes, the flow from synthesis
 to GDS with layer RC and repair margins taken from a routed correlation
 (runs/r08), the hand-off views with their readback, power and IR reports of
 three workloads, gate-level BIST with a forced fault, and the integration
@@ -104,7 +120,9 @@ integration figures that were labelled r07, now measured in `make
 signoff`, and WNS, TNS and the worst paths of every mode and corner
 (`reports/timing_table.txt`).
 
-Open: the core_clk port windows at TT and FF (24.5 ps at both in r19)
+Open: the layout of release 1.2 is not signed off (see above and
+runs/r23_release.rst). The core_clk port windows at TT and FF (24.5 ps at
+both in r19)
 against r14's 20.4 and 14.7 ps. A tree stage that judges every clock gate
 again, pass by pass (commit 7ae5735), was built twice side by side (r21,
 r22, runs/r21_trial.rst): both gave the same digest through detailed
@@ -124,9 +142,19 @@ die's 247 windows. The held route moves paths that a round did not
 touch: in r19's first round, which released 27 held nets in five passes,
 1,100 setup endpoints moved by more than 1 ps, up to 13.1 ps, and hold at
 FF fell to -7.7 ps before rounds 2 and 3 repaired it; a metal-only change
-must allow for that. The held route can need more than its five passes: in r21's first round
-each pass found new held nets over the pins of new cells (17, 7, 4, none
-and 1), and the fifth ended with a short against a held net. The ECO takes RSZ-0074 from its repair after the hold
+must allow for that. The held route now has eight passes, and r23's first
+round needed all of them: passes 1 to 7 found 36, 10, 3, 3, 4, 4 and 1
+held nets over the pins of new cells, and the eighth routed clean with 61
+held nets released, among them the root net of the core_clk tree. Each
+pass takes about ten minutes, so that round took 75 minutes. A leaf split
+by the ECO is measured with routed wires only in the next round: r23's
+first round left hold at FF at -38.8 ps (`rank_user[267]_reg/SI`, behind a
+split leaf of `g_rank[5]`) for the second round to repair. The ECO always
+starts again from its first round. The ECO's clock split does not always
+bring a net under 50 ps: the copy of the leaf buffer stands at the far
+half's centroid with a long input wire, so in r23 `counter_clear[0]_reg`
+read 91.6 ps at SS after the route and still 80.4 ps after round 1 (sign-off
+allows 60 ps at TT), and one split half still had three pins over 50 ps. The ECO takes RSZ-0074 from its repair after the hold
 buffers as a logged stop (a fault of OpenROAD's global router; r19's round
 3 met it), so that round's slew and capacitance repair can end early and
 the next round measures again. The tree stage's leaf selection and the
@@ -139,12 +167,18 @@ powered with the kit's typical-only estimates.
 
 ## RTL freeze and outline
 
-The RTL is frozen. Its files have not changed since commit df1f305, and from
-the freeze on an RTL change needs a reason from a report, a review finding or
-a failing test. The outline follows from the frozen RTL's synthesized area
-(4,637.8 um2 of standard cells and 7,443.7 um2 of macros at 53%): core
-185.17 by 123.12 um, die 187.33 by 125.28 um (23,468 um2). Coverage (90% of
-lines and branches, no exclusions) is part of `make ci`.
+The RTL was frozen at commit df1f305, and from the freeze on an RTL change
+needs a reason from a report, a review finding or a failing test. One change
+has been made since, at commit b7e26e9 for release 1.2, for two faults that
+the bench's `reset_core` and `memory_fault` runs show on the frozen RTL: a
+read of a core-side register caught by `core_rst_n` answered OKAY with the
+reset value, and a fall of `bist_mode` sampled at the edge before the one at
+which `bist_done` would rise set `BIST_STATUS.done` without `bist_done` or
+the BIST done cause. The outline follows from the frozen RTL's synthesized
+area (4,637.8 um2 of standard cells and 7,443.7 um2 of macros at 53%) and is
+kept for release 1.2: core 185.17 by 123.12 um, die 187.33 by 125.28 um
+(23,468 um2). Coverage (90% of lines and branches, no exclusions) is part of
+`make ci`.
 
 ## Use
 
@@ -169,9 +203,11 @@ a cache folder.
 | `make picture` | reduced pictures of the placed and routed block for `runs/` |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the bench cases |
 
-Detailed routing takes 75 to 90 minutes at 8 threads, and a whole `make
-signoff` three to four and a half hours (r19, beside r20: tree 13 minutes,
-global route 18, route 86, ECO 90 in three rounds, sign-off and the
-project's checks about 50). Two routes side by side
-need about 40 GB of memory.
+Detailed routing takes 75 to 95 minutes at 8 threads, and a whole `make
+signoff` three to four and a half hours in r19 (beside r20: tree 13
+minutes, global route 18, route 86, ECO 90 in three rounds, sign-off and
+the project's checks about 50). r23, beside r24, took 19 minutes for the
+tree, 23 for global route, 93 for the route and 75 for the first ECO round
+alone, so a whole `make signoff` of release 1.2 is expected to take five
+to six hours. Two routes side by side need about 40 GB of memory.
 
