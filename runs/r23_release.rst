@@ -133,8 +133,10 @@ one.
 A trial of round 2's repair with 062186c, on a copy of r23's round-1
 database, passed the split (``clock_split_net_1_3``: 2 of 4 clock pins
 moved, both halves at BUFx4) and changed 404 cells and 659 nets, most of
-them hold buffers. Its held route was started and stopped with the session
-before it ended; the passes it finished are not a result.
+them hold buffers. Its held route's first pass found 69 held nets in the
+way (round 1's found 36) and left 152 violations after its five
+iterations, so round 2 is likely to need all eight passes as well. The
+trial was stopped there.
 
 What the runs leave open
 ------------------------

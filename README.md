@@ -35,7 +35,8 @@ both stopped in the second ECO round: a clock net behind a delay buffer that
 the first round had split reached the check for a leaf buffer again. The
 script is mended (`flow/eco.tcl`, commit 062186c), and a trial of that
 round's repair on r23's database passed the split and changed 404 cells,
-most of them hold buffers (its held route was not run to the end). A clean `make signoff` of the head
+most of them hold buffers (the first pass of its held route found 69 held
+nets in the way; the trial was stopped there). A clean `make signoff` of the head
 is the next run, and it is expected to take five to six hours.
 
 Release 1.1 is r19, one `make signoff` of commit 2856002 in a fresh clone
