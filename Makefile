@@ -3,9 +3,10 @@ BUILD_DIR    := build/$(DESIGN)
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# thread counts are pinned so that placement and repair repeat exactly
+# thread counts are pinned so that placement, repair and routing repeat
+# exactly; detailed routing and the ECO's routes take 12 of 15 cores
 THREADS      ?= 4
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 CHECK_LANES  ?= 8
 
 RTL_FILES    := rtl/mcv_pkg.sv $(filter-out rtl/mcv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
