@@ -21,6 +21,12 @@ set_clock_rc
 foreach corner {slow fast} {
   read_spef -corner $corner $build/$previous.spef
 }
+
+# Sign-off holds scan_en and test_mode constant in every mode, so no mode
+# times a path from either port. On r25's route such a path (test_mode to
+# u_bist.partial_q[42]_reg) read -9.7 ps of setup here, while sign-off's
+# worst was +15.7 ps, and the rounds were judged by it.
+set_false_path -from [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 
 report_figures eco_${round}_before
@@ -33,14 +39,14 @@ set setup [expr {[worst_slack slow max] * 1e12}]
 set hold [expr {[worst_slack fast min] * 1e12}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
-# A leaf net whose register clock pins reach over 50 ps of slew at SS is
-# split (split_leaf, flow/corners.tcl), since sign-off allows 60 ps at TT;
-# the tree stage splits leaves from 44 ps of estimated slew. A buffer in
-# series put the five stream enable registers, port registers all, 29 ps
-# later once routed, which the hold repair did not see without parasitics
-# on the new nets (-11.7 ps at FF into
-# u_stream.g_rank[5].g_word[0].u_gate.enable_reg/SI on the r10 database),
-# and four port registers outside the port window at SS in r07.
+# Register clock pins over 50 ps of slew at SS are counted, against
+# sign-off's 60 ps at TT, but no clock net is split here. In r23 and r25
+# the leaves that the ECO split stayed over 50 ps or put their registers
+# behind a hold miss after the next route: the copy of the leaf buffer
+# takes the leaf's input net to the far half. In r25 the worst pin went
+# from 66.0 to 77.1 ps, with hold at -28.0 ps on the split leaf's
+# registers, and the split's input net kept the held route from finishing.
+# Slow leaves are the tree stage's to mend.
 set slow_clocks {}
 foreach entry [register_clock_slews] {
   lassign $entry slew name pin
@@ -85,7 +91,7 @@ puts $out [format "%.3f %.3f %d %d %.3f %d" $setup $hold $electrical [dict size 
 close $out
 
 set log [open $reports/eco.txt a]
-puts $log [format "round %d, before: setup worst %.1f ps (slow), hold worst %.1f ps (fast), slew and capacitance violations %d, clock nets to buffer %d, data nets to buffer %d, largest capacitance %.1f%% of its limit" \
+puts $log [format "round %d, before: setup worst %.1f ps (slow), hold worst %.1f ps (fast), slew and capacitance violations %d, clock nets over 50 ps %d, data nets to buffer %d, largest capacitance %.1f%% of its limit" \
   $round $setup $hold $electrical [dict size $slow_clocks] [dict size $slew_nets] [expr {100.0 * $capacitance_share}]]
 flush $log
 
@@ -190,7 +196,7 @@ if {[info exists ::env(ECO_REPORT_ONLY)]} {
 # routing left a new shortfall is followed by another.
 set score [list $electrical $shortfall]
 set stop ""
-if {$setup >= $target && $hold >= $target && $electrical == 0 && [dict size $slow_clocks] == 0 && [dict size $slew_nets] == 0
+if {$setup >= $target && $hold >= $target && $electrical == 0 && [dict size $slew_nets] == 0
     && $capacitance_share <= 0.67} {
   set stop "nothing left to repair"
 } elseif {$round > 1} {
@@ -250,32 +256,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
-
-# A port delay buffer of the tree stage, or an earlier round's half of one
-# (both BUFx4), is split as a leaf is, and both halves go back to BUFx4, so
-# the early port registers behind it keep most of their delay. In r23 one
-# drove ten egress registers at 75.8 ps of clock-pin slew at SS.
-set split 0
-dict for {name net} $slow_clocks {
-  incr split
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  set delay_buffer [expr {$driver ne "" && [[$driver getMaster] getName] eq "BUFx4_ASAP7_75t_L"}]
-  if {$delay_buffer} {
-    $driver swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  }
-  puts $log "clock net $name: [split_leaf $net clock_split_${round}_$split clock_split_net_${round}_$split]"
-  if {$delay_buffer} {
-    set small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-    $driver swapMaster $small
-    [$block findInst clock_split_${round}_$split] swapMaster $small
-    puts $log "clock net $name: both halves at BUFx4, the size of the port delay buffer"
-  }
-}
 
 dict for {name net} $slew_nets {
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
