@@ -156,7 +156,7 @@ at 0. "Both netlists" below means these two gate-level runs.
      - Spare flip-flops are ``SDFHx1`` and are not dont_touch. The scan
        stage, the chains and the chain checks leave ``spare_*`` out by name,
        and the tied clock pins keep them out of the tree.
-     - the clean release runs r16 and r19 (r20 repeating r19), and the
+     - the clean release runs r16, r19 (r20 repeating r19) and r26, and the
        floorplan check's spare and chain counts on their scan and final
        databases
    * - S2
@@ -167,7 +167,7 @@ at 0. "Both netlists" below means these two gate-level runs.
      - The ECO routes only the nets that a round changes and holds every
        other net's wiring, and release 1.1 is closed with at least 11 ps of
        setup at SS and of hold at FF.
-     - the ECO's held-net route and the margins of r16 (+20.5 ps setup at SS, +12.9 ps hold at FF) and of release 1.1, r19 (+21.0 and +13.0 ps); r19's first round moved untouched setup paths by up to 13.1 ps
+     - the ECO's held-net route and the margins of r16 (+20.5 ps setup at SS, +12.9 ps hold at FF) and of release 1.1, r19 (+21.0 and +13.0 ps) and of release 1.2, r26 (+16.0 and +13.1 ps); r19's first round moved untouched setup paths by up to 13.1 ps, r26's rounds by up to 6.5 and 12.6 ps
    * - S3
      - A spare flip-flop used on the nearest leaf can sit behind a stream
        rank's clock gate and miss a register write's clear in idle cycles,

@@ -11,19 +11,18 @@ Figures below name the run that made them. They come from run r14, a clean
 ``make signoff`` of commit 75e83fc, which built the block from synthesis to
 GDS, ran two ECO rounds and kept the database of the second, built the
 hand-off views from it and ran the sign-off and the project's own checks.
-Release 1.1 adds spare cells to the same function (`Spare cells`_). Its
-build r19, a clean ``make signoff`` of commit 2856002, gives the figures of
-the clock crossings, the clock means from the pin, the ``egr_valid`` path
-and the SDC readback, which its ``make signoff`` measures, and the
-figures of the spare cells. Those figures are labelled r19.
+Release 1.1 adds spare cells to the same function (`Spare cells`_), and
+release 1.2 mends two faults of the register block and lays the block out
+again. Release 1.2's build r26 (commit 62b77dd) gives the clock
+insertion, the clock crossings, the clock means from the pin, the
+``egr_valid`` path and the SDC readback, which its ``make signoff``
+measures, and the figures of the spare cells. Those figures are labelled
+r26. Figures labelled r14 were not measured again on release 1.2's layout.
 
-Sign-off of r14 gave SIGNOFF PASS, with 28 checks passed and lock, frozen,
-antenna, rebuilt, levels and faults not applicable. Every one of the
-project's checks passed, and the make log ends with ``make signoff: every
-step passed``. The lock check applies only in the project's own folder,
-where sign-off of the same build with ``--record`` and ``--release`` also
-gave SIGNOFF PASS (28 and 29 checks passed). What remains open is listed at
-the end.
+Sign-off of r26 with ``--record`` and ``--release``, run in the project's
+own folder where the lock check applies, gave SIGNOFF PASS (28 and 29
+checks passed). Every one of the project's checks in its ``make signoff``
+passed. What remains open is listed at the end.
 
 Outline and pins
 ----------------
@@ -181,10 +180,10 @@ functional clocks.
 The block balances its two trees to one insertion delay. The means below
 are taken over the registers, midway between early and late arrival, with 5%
 OCV and the specified input driver on each clock pin. They are the flow's
-figures on the final database, and sign-off's clock arrivals in r14 give
+figures on the final database, and sign-off's clock arrivals in r26 give
 the same means.
 
-.. list-table:: Clock insertion behind the pins (r14)
+.. list-table:: Clock insertion behind the pins (r26)
    :header-rows: 1
 
    * - clock
@@ -196,32 +195,32 @@ the same means.
    * - ``core_clk``
      - SS
      - 6,072
-     - 335.5
-     - 291.4 to 387.2
-     - 95.8
+     - 365.5
+     - 311.1 to 411.4
+     - 100.3
    * - ``cfg_clk``
      - SS
      - 371
-     - 343.4
-     - 323.2 to 369.9
-     - 46.7
+     - 355.8
+     - 332.0 to 395.9
+     - 63.8
    * - ``core_clk``
      - FF
      - 6,072
-     - 199.9
-     - 171.4 to 241.1
-     - 69.7
+     - 217.8
+     - 188.5 to 249.1
+     - 60.6
    * - ``cfg_clk``
      - FF
      - 371
-     - 203.9
-     - 188.8 to 226.5
-     - 37.7
+     - 214.7
+     - 191.7 to 253.1
+     - 61.5
 
-In r14 the ``cfg_clk`` mean lies 31.8 ps after the ``core_clk`` mean at SS
-and 17.4 ps after it at FF. From the pin without the input driver the means
-are 27.3 ps (``core_clk``) and 25.6 ps (``cfg_clk``) below the means with the
-driver at SS, and 10.5 and 9.5 ps below them at FF (r19,
+In r26 the ``cfg_clk`` mean lies 9.7 ps before the ``core_clk`` mean at SS
+and 3.1 ps before it at FF. From the pin without the input driver the means
+are 28.3 ps (``core_clk``) and 24.8 ps (``cfg_clk``) below the means with the
+driver at SS, and 10.5 and 9.3 ps below them at FF (r26,
 ``scripts/integration_figures.tcl`` in ``make signoff``).
 
 The crossings leave little room for skew between the two pins. A skew
@@ -229,7 +228,7 @@ between the pins moves the slack of each crossing path by its full amount.
 The slack of each crossing alone, register to register, is measured by
 ``scripts/integration_figures.tcl`` in ``make signoff``.
 
-.. list-table:: Crossing slack with coincident edges at the two pins (r19)
+.. list-table:: Crossing slack with coincident edges at the two pins (r26)
    :header-rows: 1
 
    * - crossing
@@ -237,17 +236,17 @@ The slack of each crossing alone, register to register, is measured by
      - hold at FF (ps)
      - a late ``cfg_clk`` edge
    * - ``core_clk`` to ``cfg_clk``
-     - +239.5
-     - +17.9
+     - +352.6
+     - +24.1
      - eats the hold slack
    * - ``cfg_clk`` to ``core_clk``
-     - +222.4
-     - +14.0
+     - +280.1
+     - +13.5
      - eats the setup slack
 
 A ``cfg_clk`` edge that arrives early eats the other two figures. The
-block tolerates a ``cfg_clk`` edge up to 17.9 ps after the ``core_clk``
-edge at FF and up to 14.0 ps before it (r19). The r07 method is not on
+block tolerates a ``cfg_clk`` edge up to 24.1 ps after the ``core_clk``
+edge at FF and up to 13.5 ps before it (r26). The r07 method is not on
 record, so its figures (+4.5 and -3.4 ps of hold) are not compared with
 these.
 The chip must drive both pins from one balanced point.
@@ -406,9 +405,9 @@ as follows:
 #. The models carry no input driver, because a driving cell in the
    constraints would be counted into every arc. The chip times its own
    drivers and loads.
-#. The models carry no OCV derate. In r19 the derated path at SS from
-   ``core_clk`` to ``egr_valid`` is 550.1 ps and the same path without derate
-   523.9 ps, against the model's 522.9 to 527.8 ps between 2.9 and 5.8 fF. The
+#. The models carry no OCV derate. In r26 the derated path at SS from
+   ``core_clk`` to ``egr_valid`` is 694.1 ps and the same path without derate
+   661.1 ps, against the model's 655.9 to 661.7 ps between 2.9 and 5.8 fF. The
    chip applies its own 5% to them, as the block's sign-off does, and 10%
    where an arc ends at an SRAM pin (``cfg_rst_n`` reaches the enables of the
    range tables).
@@ -425,12 +424,12 @@ external delay names its reference register with ``-reference_pin``, picked
 at that corner as the register nearest the mean arrival (in r14 at SS in func
 mode ``u_enum.bound[73]_reg/CLK`` for ``core_clk`` and
 ``command_wdata[10]_reg/CLK`` for ``cfg_clk``). Read back on the hand-off
-database and SPEF of r19, the func and bist views give that run's sign-off
-figures (setup +21.0 ps at SS, hold +13.0 ps at FF). In shift mode OpenSTA
+database and SPEF of r26, the func and bist views give that run's sign-off
+figures (setup +16.0 ps at SS, hold +13.1 ps at FF). In shift mode OpenSTA
 passes no rising edge through a clock gate whose test enable is held at 1,
 so it leaves the paths of the registers behind the gates untimed (11,085
-unconstrained endpoints with the r19 shift view at SS). Sign-off times them,
-and gives 27.2 ps of hold at SS in shift in r19 against 39.4 ps in OpenSTA
+unconstrained endpoints with the r26 shift view at SS). Sign-off times them,
+and gives 21.4 ps of hold at SS in shift in r26 against 40.2 ps in OpenSTA
 with the shift view.
 
 Scan
@@ -716,10 +715,10 @@ From release 1.1 the block carries 930 spare cells in 62 groups of 15
 ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``XNOR2x2``, ``BUFx4``, ``ICGx1`` and
 ``TIELOx1``) for a later change in metal alone. 58 groups stand on a 10 by 7
 grid over the core (cells of 18.5 by 17.6 um, none under a macro), so that
-no point of a row lies more than 13.1 um from a group (r19, as r16). Four more
+no point of a row lies more than 13.1 um from a group (13.0 um in r26). Four more
 stand at the units that a control fix most likely touches:
 
-.. list-table:: Unit groups (r19, as r16, group centre in um)
+.. list-table:: Unit groups (r26, group centre in um)
    :header-rows: 1
 
    * - group
@@ -727,39 +726,40 @@ stand at the units that a control fix most likely touches:
      - centre
    * - ``regs``
      - register block
-     - (119.1, 110.2)
+     - (119.1, 106.5)
    * - ``egress``
      - verdict merge and egress registers
-     - (180.3, 63.2)
+     - (180.8, 63.1)
    * - ``counters``
      - counters and interrupt status
-     - (153.6, 93.6)
+     - (153.0, 92.8)
    * - ``update``
      - presence update
-     - (93.8, 58.1)
+     - (87.3, 37.4)
 
 Every group centre is listed in ``reports/spares.txt`` of the build. The
 spares' inputs are tied low, their outputs are open and their clock pins
 are tied, so they add no timing path and no clock load. They leak 1.28 uW
-at TT, 0.06% of the idle cell power. They are in the netlist views, and a
+at TT, 0.05% of the idle cell power (r26). They are in the netlist views, and a
 chip-level check that flags unloaded cells should skip ``spare_*``.
 
 Open items
 ----------
 
-The views and figures of these notes are from r14. Its sign-off meets the
-three classes that r10 left open. Hold at FF is met by +8.7 ps in every
-mode, the ``core_clk`` port registers lie within 30.0 ps of the mean at SS
-(limit 44.45 ps), and no net is open. Setup at SS holds by +16.1 ps, where
-the r12 database held by +1.1 ps.
+The hand-off views are those of r26, release 1.2. Its sign-off holds
+setup at SS by +16.0 ps and hold at FF by +13.1 ps in every mode, the
+``core_clk`` port registers lie within 23.3 ps of the mean at SS (limit
+44.45 ps), and no net is open.
 
 The following remain open:
 
-- The layout of release 1.2 is not signed off, so the views and figures of
-  these notes are of r14 and r19, whose register block answers a read of a
-  core-side register caught by ``core_rst_n`` with OKAY and the reset
-  value, and whose ``BIST_STATUS`` can show done for a BIST stopped at its
-  last cycle. The specification states the behaviour of release 1.2.
+- Figures labelled r14 (clock tree paths, port budgets, chains, BIST,
+  power and IR by workload) are of release 1.0's layout and were not
+  measured again for these notes; the README gives r26's power, IR, slack
+  and port windows.
+- The worst register clock pin of r26 reads 58.8 ps at TT against
+  sign-off's 60 ps, so a change in metal alone near ``g_rank[5]``'s
+  user-gate leaf must keep its wire.
 - DRC was run on sign-off's sample of 50 of the die's 247 windows, and LVS
   traced the layout's metal to the cells' pins, with the SRAMs as black boxes
   taken as their LEF pins, because the kit has no LVS deck.
@@ -773,5 +773,5 @@ The following remain open:
   the alignment of the clock pins rests) are at nominal RC.
 - A failing macro has been simulated only without delays, in the
   project's own gate-level run and in the sign-off bench's memory-fault run
-  (``+test=memory_fault``), both on the r14 netlist.
+  (``+test=memory_fault``), both on the r26 netlist.
 - The Liberty models cover func mode only (see `Timing at the boundary`_).

@@ -40,9 +40,9 @@ folder.
      - r19, repeated by r20
      - SIGNOFF PASS in both builds, --record and --release SIGNOFF PASS; see the README for what stays open
    * - 1.2
-     - b7e26e9 (RTL)
-     - r23, repeated by r24
-     - not signed off; see the README
+     - 62b77dd (RTL of b7e26e9)
+     - r26, whose stages through global route repeat r25's
+     - SIGNOFF PASS, --record and --release SIGNOFF PASS; see the README for what stays open
 
 .. _spec-chunks:
 

@@ -228,3 +228,23 @@ specification's uncertainty. Area is standard cells and macros.
      - 0 (router) after detailed route and after ECO round 1; sign-off not reached
      - 13,779 at global route
      - :doc:`r23_release`
+   * - r25
+     - 36efa5d
+     - release 1.2: ``make signoff`` with the tree stage of fde9942, in a folder whose stages through global route r26 repeated; the ECO's clock split would not route (an M4 short against a VSS via stack), its route from guides left hold at -28.0 ps, and the ECO kept the detailed route; SIGNOFF PASS with ``--record`` (28) and ``--release`` (29), hold +3.6 ps at FF
+     - 0 (worst +15.7)
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 (router), DRC pass, no open net
+     - 13,773 at global route
+     - :doc:`r25_release`
+   * - r26
+     - 36efa5d to the route, 62b77dd from the ECO
+     - release 1.2: fresh clone, same digest as r25 for every stage through global route, r25's detailed route, then the ECO without clock split (two rounds of 57 and 5 cells, the third found nothing to repair); SIGNOFF PASS with ``--record`` and ``--release``
+     - 0 (worst +16.0)
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 (router), DRC pass, no open net
+     - 13,773 at global route
+     - :doc:`r25_release`
