@@ -551,7 +551,7 @@ idle and BIST runs. Standard-cell power includes the clock gates and the
 clock tree. SRAM power is an estimate, the specification's figure for each
 macro scaled by its access rate.
 
-.. list-table:: Power by workload (r14)
+.. list-table:: Power by workload (r26)
    :header-rows: 1
 
    * - workload
@@ -560,28 +560,28 @@ macro scaled by its access rate.
      - ratio
      - limit
    * - full load
-     - 22.83
+     - 23.53
      - 9.92
      - reference
      - 
    * - quarter load
-     - 7.90
+     - 8.20
      - 3.32
-     - 34.6% of full-load cells
+     - 34.8% of full-load cells
      - 40%
    * - idle
-     - 2.37
+     - 2.56
      - 1.10 (no SRAM enabled)
-     - 10.4% of full-load cells
+     - 10.9% of full-load cells
      - 15%
    * - BIST
-     - 7.09
+     - 7.29
      - 13.80 (heaviest 256 cycles)
-     - 63.8% of full load with SRAMs
+     - 63.0% of full load with SRAMs
      - 100%
 
 Full load is thus about 33 mW. Sign-off's own power figure for the workload
-is 57.3 mW, because it takes the kit SRAM Liberty's power (46.9 mW) rather
+is 57.8 mW, because it takes the kit SRAM Liberty's power (46.9 mW) rather
 than the estimate.
 
 Power grid, bumps and IR drop
@@ -630,13 +630,13 @@ The block's own static drop, from the bumps to its cells, must stay within
 (16.8 mV at 0.7 V) at full load. That is the block's share of the chip's IR
 budget. The drops of the package, the bumps and the chip's distribution
 above them add to it, so the chip's own share, from the package to the
-bumps, must stay within the chip's limit less these 3%. In r14 sign-off
-measured 1.85% on VDD (12.9 mV) and 1.99% on VSS (14.0 mV), fed at the
-bump pads, at the workload's power as sign-off takes it (57.3 mW, with the
+bumps, must stay within the chip's limit less these 3%. In r26 sign-off
+measured 1.85% on VDD (12.9 mV) and 2.00% on VSS (14.0 mV), fed at the
+bump pads, at the workload's power as sign-off takes it (57.8 mW, with the
 kit SRAM Liberty's figure), so the drop is pessimistic. The project's own
-analysis of r14 feeds the same points at TT with the SRAMs at the estimate.
+analysis of r26 feeds the same points at TT with the SRAMs at the estimate.
 
-.. list-table:: Static IR drop by workload (r14, SRAMs estimated)
+.. list-table:: Static IR drop by workload (r26, SRAMs estimated)
    :header-rows: 1
 
    * - workload
@@ -645,24 +645,24 @@ analysis of r14 feeds the same points at TT with the SRAMs at the estimate.
      - VSS drop
      - limit
    * - idle
-     - 3.47
-     - 0.46%
+     - 3.66
      - 0.47%
+     - 0.51%
      - 2.4%
    * - quarter load
-     - 11.22
-     - 0.50%
-     - 0.53%
+     - 11.52
+     - 0.49%
+     - 0.56%
      - 2.4%
    * - full load
-     - 32.75
-     - 0.93%
-     - 1.15%
+     - 33.45
+     - 0.99%
+     - 1.22%
      - 2.4%
    * - full load at 1.25 times
-     - 40.94
-     - 1.17%
-     - 1.43%
+     - 41.81
+     - 1.24%
+     - 1.53%
      - 3%
 
 The analysis is repeated when the chip fixes the block's position.
@@ -673,7 +673,7 @@ Hand-off views
 ``make views`` builds the views from the routed database into ``views/`` of
 the build folder, and ``make check-views`` reads the LEF and both Liberty
 models back and holds them to the interface's port table and to the
-specification's outline and pin edges. It passes on the r14 views.
+specification's outline and pin edges. It passes on the r26 views.
 
 .. list-table::
    :header-rows: 1
@@ -753,10 +753,10 @@ setup at SS by +16.0 ps and hold at FF by +13.1 ps in every mode, the
 
 The following remain open:
 
-- Figures labelled r14 (clock tree paths, port budgets, chains, BIST,
-  power and IR by workload) are of release 1.0's layout and were not
-  measured again for these notes; the README gives r26's power, IR, slack
-  and port windows.
+- Figures labelled r14 (clock tree paths, port budgets, chains and BIST)
+  are of release 1.0's layout and were not
+  measured again for these notes; the README gives r26's slack and port
+  windows.
 - The worst register clock pin of r26 reads 58.8 ps at TT against
   sign-off's 60 ps, so a change in metal alone near ``g_rank[5]``'s
   user-gate leaf must keep its wire.

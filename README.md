@@ -151,7 +151,9 @@ the same endpoint); after repair the two agreed to 0.01 ps in r14, r16,
 r19 and r26. The ECO takes RSZ-0074 from its repair after the hold buffers
 as a logged stop (a fault of OpenROAD's global router; r19's round 3 met
 it), so that round's slew and capacitance repair can end early and the
-next round measures again. r25's build folder came from earlier builds of
+next round measures again. The tree stage's leaf selection and the ECO's
+count of slow clock nets share six lines of the same shape (`duplicates`).
+r25's build folder came from earlier builds of
 the same inputs and lacked the reports of synthesis, placement and scan,
 so its `make signoff` failed two project checks for a missing file until
 r26's reports were copied in (runs/r25_release.rst). Sign-off's lock check
