@@ -41,7 +41,7 @@ folder.
      - SIGNOFF PASS in both builds, --record and --release SIGNOFF PASS; see the README for what stays open
    * - 1.2
      - 62b77dd (RTL of b7e26e9)
-     - r26, whose stages through global route repeat r25's
+     - r26, repeated by r27 through the final database
      - SIGNOFF PASS, --record and --release SIGNOFF PASS; see the README for what stays open
 
 .. _spec-chunks:

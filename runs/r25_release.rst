@@ -1,4 +1,4 @@
-r25 and r26: release 1.2 signed off
+r25 to r27: release 1.2 signed off
 ===================================
 
 r25 is one ``make signoff`` of commit 36efa5d, release 1.2's RTL (commit
@@ -235,7 +235,19 @@ What the runs leave open
   held net's release can clear. Since 62b77dd no round routes a clock
   net's input, but a short against the grid would still send a round to
   the route from guides.
-- r26 is not a build of one commit from an empty folder: its detailed
-  route is r25's, made at 36efa5d, whose route inputs are those of r26's
-  folder. A clean ``make signoff`` of 62b77dd would repeat r26 only if
-  the route repeats at 12 threads, as r23 and r24 showed at 8.
+- r26 is not one build of one commit from an empty folder: its detailed
+  route is r25's. r27 (below) repeated that route and the stages after it.
+- The GDS files of r26 and r27 differ byte for byte while their final
+  databases give one digest; the stream's own header was not compared.
+
+r27: the route and the ECO repeated
+-----------------------------------
+
+r27, a third clone at commit 447d413 (the flow of 62b77dd), took the
+stages from synthesis to global route that r26 had built from an empty
+folder and ran ``make finish``: the detailed route at 12 threads (2,928 s),
+the ECO (1,530 s) and the finish stage. Every stage digest equals r26's
+(route ``61e274e2``, also r25's; ECO and finish ``23738046``), and its
+``eco.txt`` is r26's line for line. So r26's result is what one ``make``
+of the release commit gives from an empty folder at the Makefile's thread
+counts. r27 ran no sign-off of its own.

@@ -248,3 +248,13 @@ specification's uncertainty. Area is standard cells and macros.
      - 0 (router), DRC pass, no open net
      - 13,773 at global route
      - :doc:`r25_release`
+   * - r27
+     - 447d413 (flow of 62b77dd)
+     - detailed route, ECO and finish again from r26's global route, at 12 threads: same digest as r26 at every stage; no sign-off run
+     - as r26
+     - 0
+     - as r26
+     - 0
+     - 0 (router)
+     - 13,773 at global route
+     - :doc:`r25_release`

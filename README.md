@@ -27,7 +27,7 @@ in [doc/interface.rst](doc/interface.rst), what chip integration needs is in
 | 1.1 | 2856002 | r19, repeated by r20 (runs/r19_release.rst) | SIGNOFF PASS in both builds' `make signoff`; `--record` SIGNOFF PASS (28 passed), `--release` SIGNOFF PASS (29 passed) |
 | 1.2, two register-block faults mended, first builds | b7e26e9 to e71737a | r23, r24 (runs/r23_release.rst) | not signed off: stopped in the ECO |
 | 1.2, first signed-off build | 36efa5d | r25 (runs/r25_release.rst) | SIGNOFF PASS with `--record` (28 passed) and `--release` (29 passed); hold +3.6 ps at FF |
-| 1.2 | 62b77dd | r26 (runs/r25_release.rst) | SIGNOFF PASS with `--record` (28 passed) and `--release` (29 passed); every project check passed |
+| 1.2 | 62b77dd | r26, repeated by r27 through the final database (runs/r25_release.rst) | SIGNOFF PASS with `--record` (28 passed) and `--release` (29 passed); every project check passed |
 
 Release 1.2 is r26. It has the RTL of commit b7e26e9, which mends two
 register-block faults of the frozen RTL (see RTL freeze below), a tree
@@ -38,7 +38,10 @@ from synthesis to global route gave the same digests as r25's; it took
 r25's detailed route, made from the same inputs at 36efa5d, and ran the
 ECO of 62b77dd from it. The ECO took two rounds (57 and 5 cells, each
 routing only its own nets and holding every other net's wiring), and its
-third round found nothing to repair. Every check of r26's `make signoff`
+third round found nothing to repair. r27, a third clone, ran the
+detailed route, the ECO and the finish stage again from r26's global
+route and gave the same digest at every stage, so r26's layout is what
+one `make` of the release commit builds from an empty folder. Every check of r26's `make signoff`
 passed except sign-off's `record`, since the wire length had moved by
 more than 2% from release 1.1's; `signoff run --record` and `--release`
 from the project folder on r26's build folder then gave SIGNOFF PASS. The
@@ -125,10 +128,7 @@ new route can mend it. The cfg_clk port windows (40.1 ps at SS, limit 88.9)
 are wider than release 1.1's (17.8 ps), from one second-level cfg_clk net
 whose global route to its far leaf gave a 145.6 ps edge
 (runs/r25_release.rst). The core_clk port windows at TT and FF (23.1 and
-22.1 ps) stay above r14's 20.4 and 14.7 ps. r26 has not been repeated by a
-second build, and its detailed route is r25's (same inputs, made at
-36efa5d): a clean `make signoff` of 62b77dd gives r26 only if the route
-repeats at 12 threads, as r23 and r24 showed at 8. A tree stage that
+22.1 ps) stay above r14's 20.4 and 14.7 ps. A tree stage that
 judges every clock gate again, pass by pass (commit 7ae5735, r21 and r22,
 runs/r21_trial.rst), was not taken into the flow.
 
